@@ -35,7 +35,7 @@ set synth_load_ff 20
 # still add, so that the finished layout lands on the target.
 set target_utilization 0.48
 set aspect_ratio 1.6
-set growth 1.10
+set growth 1.26
 set core_margin 10.0
 set tap_distance 14.0
 set luma_bank_names *luma_bank*
