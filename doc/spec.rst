@@ -141,39 +141,91 @@ where the CTU that owns it disables deblocking.
 Loop stages
 -----------
 
-The edge loop writes one segment a cycle, but each segment passes through two
-register stages. Its first stage runs in the cycle before its write-back. It
-picks the segment's samples out of the window and forms, side by side, the luma
-decision terms, the six strong results, the normal filter's delta clipped to tC
-with its 10 tC test, and the p1 and q1 terms ``((p2 + p0 + 1) >> 1) - p1`` and
-``((q2 + q0 + 1) >> 1) - q1``, or for chroma the delta clipped to tC. The second
-stage combines the decisions, adds delta, clips to the sample range, picks each
-sample's result and writes it back into the window.
+The edge loop writes one segment a cycle, but each segment passes through four
+register stages, one cycle each. The sequencer presents them in the order 0, 1,
+4, 5, 2, 3, 6, 7 of ``seg_sel`` (luma vertical top and bottom, Cb and Cr
+vertical, luma horizontal left and right, Cb and Cr horizontal). The segment in
+position ``p`` of that order is selected in slot cycle ``p + 1`` and written
+back at the end of slot cycle ``p + 4``, so the write-backs take cycles 4 to 11.
 
-This gives the same window in every cycle as the single-cycle form, because no
-segment reads a sample that the segment in the cycle before it writes. For
-example, the vertical bottom segment reads window rows 9 to 12 while the
-vertical top one writes rows 5 to 8, and the horizontal left segment reads rows
-1 to 8 of columns 0 to 3, which the vertical top segment wrote two cycles
-earlier. The chroma planes pair up the same way. A skipped segment keeps its
-cycle, and loads are 16 cycles apart, so the samples of the first stage are
-always final. The edge loop asserts in simulation that a load never meets a
-segment in either stage, that its own schedule agrees with ``seg_sel``, and
-that the first stage never reads what the second writes. ``make trace-match``
-compares the block's output trace with that of the single-cycle form.
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - slot cycle
+     - work
+   * - select
+     - ``p + 1``
+     - pick the segment's samples out of the window and register them with the
+       segment fields, ``q0 - p0`` and ``q1 - p1`` of each luma line (chroma
+       ``q0 - p0`` and ``p1 - q1``) and 10 tC
+   * - first
+     - ``p + 2``
+     - form the absolute differences of the luma decisions, the six strong sums,
+       the normal filter's delta clipped to tC with its 10 tC test, and the p1
+       and q1 terms ``((p2 + p0 + 1) >> 1) - p1`` and
+       ``((q2 + q0 + 1) >> 1) - q1``, or for chroma the delta clipped to tC
+   * - second
+     - ``p + 3``
+     - finish the decisions, clip the strong results to 2 tC, add delta and
+       clip to the sample range, and register the strong and the normal result
+       of each sample with a write flag
+   * - write-back
+     - ``p + 4``
+     - write the flagged result into the window
+
+A sample without a write flag keeps its window value, which is the value the
+filter would have passed through. The luma filter registers both of its results
+because the decisions are only complete at the end of the second stage, so the
+choice between them is left to the write-back multiplexer.
+
+A segment reads the window in its select stage, while the three segments before
+it are still in later stages. Within a slot only the horizontal segments read
+what another segment writes. The luma horizontal segments read rows 1 to 8,
+where the vertical top segment writes rows 5 to 8 of columns 1 to 6, and each
+chroma horizontal segment reads rows 1 to 4 of its plane, where the vertical
+segment of that plane writes rows 3 to 6 of columns 1 and 2. In the order above
+each of them comes at least four positions after the segment it reads, so that
+segment has been written back by the cycle before. Every other pair less than
+four positions apart touches disjoint samples. For example, the vertical bottom
+segment reads rows 9 to 12 while the vertical top one is in flight with rows 5
+to 8, and a luma and a chroma segment never share a sample. Loads are 16 cycles
+apart and the last write-back ends in cycle 11, so a load never meets a segment
+in any stage.
+
+The window has three readers outside the loop, and each sees the values of the
+single-cycle form. The luma bank words take window rows 8 to 12, which only the
+vertical segments change, so they are written in slot cycles 6 and 7, after the
+vertical bottom segment is written back in cycle 5. The chroma bank words take
+rows 4 to 6 of each plane, written in cycles 7 and 8 for Cb and 9 and 10 for Cr,
+after the Cb and Cr vertical segments are written back in cycles 6 and 7. The
+carry and SAO take the window at the hand-off, in cycle 16 or later. A skipped
+segment keeps its cycle, so the schedule never changes with the content.
+``make trace-match`` compares the block's output trace with that of the
+single-cycle form. The edge loop asserts in simulation that a load never meets a
+segment in any stage, that its rings agree with ``seg_sel``, and that the
+segment in the select stage never reads what a segment in a later stage still
+has to write.
 
 The clip cases are decided from the unshifted sums, so they do not wait for
 delta. With ``x = 9 (q0 - p0) - 3 (q1 - p1) + 8`` and ``delta = x >> 4``, delta
 exceeds tC where ``x - 16 tC - 16`` is not negative, and the 10 tC test holds
-where ``x - 160 tC`` is negative and ``x + 160 tC - 16`` is not. In the second
-stage, with ``h = ((p2 + p0 + 1) >> 1) - p1`` from the first, p1 takes one of
-``p1 - (tC >> 1)``, ``p1 + (tC >> 1)`` and ``(2 p1 + h + delta) >> 1``, picked
-by two sign tests that are formed alongside.
+where ``x - 160 tC`` is negative and ``x + 160 tC - 16`` is not. Because the
+select stage has registered ``q0 - p0`` and ``q1 - p1``, each of these sums has
+five terms. In the second stage, with ``h = ((p2 + p0 + 1) >> 1) - p1`` from the
+first, p1 takes one of ``p1 - (tC >> 1)``, ``p1 + (tC >> 1)`` and
+``(2 p1 + h + delta) >> 1``, picked by two sign tests that are formed alongside.
+A strong result ``v`` around sample ``s`` is clipped to ``s - 2 tC`` where
+``v + 2 tC - s`` is negative and to ``s + 2 tC`` where ``s + 2 tC - v`` is
+negative, so the tests do not wait for the bounds.
 
-A one-hot ring, started by ``load``, names the segment in each stage. Each
-line has its own copy, and each window row its own flag that tells a load from
-a write-back, so that no select drives more than 64 loads. ``load`` itself only
-restarts the ring and enables the window's clock gate. The SAO step register
+A one-hot ring started by ``load`` (``pick``) names the position in the select
+stage, and a second ring started from the first (``apply``) names it in the
+write-back stage. Each line has its own copy of both rings, and each window row
+its own flag that tells a load from a write-back, so that no select drives more
+than 64 loads. ``load`` itself only restarts the ring and enables the window's
+clock gate. Every stage register of each plane has its own clock gate, enabled
+in the cycles in which a segment of that plane enters it. The SAO step register
 had the same kind of fan-out. It now has four more copies, one for each class
 of region column (column mod 4), and each SAO lane forms its four offset sums
 before the band or edge index selects one.
@@ -185,7 +237,8 @@ recipe and timed in OpenSTA with its inputs driven from flops 0.8 ns after the
 clock. The first figure has no wire load. The second adds an estimate of 2 fF a
 net and 4 fF a sink, about 25 um of route for each. Synthesis sizes the cells
 without any wire load, so the second figure shows what the wires add before
-placement repairs them.
+placement repairs them. A stage's figure is the latest arrival at the flops
+behind its clock gates.
 
 .. list-table::
    :header-rows: 1
@@ -195,41 +248,49 @@ placement repairs them.
      - budget (ns)
      - synthesized (ns)
      - with wire estimate (ns)
+   * - select
+     - ring, select, differences, select register
+     - 10.0
+     - 5.0
+     - 9.1
    * - first
-     - ring or segment fields, select (2.0), decisions and arithmetic, stage
-       register
+     - select register, decision terms, sums and compares, first register
      - 10.0
-     - 8.4
-     - 16.0
+     - 5.2
+     - 10.4
    * - second
-     - stage register, normal filter, result select, write-back, window
+     - first register, decisions, normal filter, strong clip, second register
      - 10.0
-     - 8.0
-     - 15.5
+     - 5.2
+     - 10.6
+   * - write-back
+     - second register or ``load`` inputs, write-back multiplexer, window
+     - 10.0
+     - 3.6
+     - 7.6
    * - window enable
      - ``load`` or valid segment, window clock gate
      - 10.0
-     - 3.1
-     - 5.8
+     - 1.9
+     - 2.7
    * - SAO
      - step copy, neighbour select, lane, beat register
      - 10.0
      - 6.4
      - 12.5
 
-Both loop stages meet their budget as synthesized but are still about 5.5 ns
-over it with the wire estimate, so placement must repair them. The single-cycle
-form measured 13.6 ns window to window synthesized and 27.3 ns with the wire
-estimate (15.3 and 29.2 ns from the segment fields), and its SAO 8.1 and
-15.5 ns. With ``load`` arriving 5.0 ns after the clock, its worst path now ends
-at 7.5 ns with the wire estimate, against 13.0 ns in the single-cycle form,
-where it selected every window register. The two stages cost 672 flops. The
-edge loop went from 26,531 to 29,727 cells and SAO from 11,235 to 13,739.
-
-Placed and repaired in run r03, the first stage still arrives at 15.07 ns, with
-2.6 ns in the fan-out tree of its select, 2.6 ns in the select and 9.9 ns in the
-decisions and arithmetic. The budgets above are therefore not met yet after
-placement.
+The four loop stages meet their budget with the wire estimate. The two-stage
+form, measured the same way, arrived at 8.1 and 16.4 ns in its first stage
+(ring, select and arithmetic) and at 7.4 and 15.4 ns in its second (normal
+filter, result select and write-back), and the single-cycle form at 13.6 and
+27.3 ns window to window. With ``load`` arriving 5.0 ns after the clock, its
+worst path ends at 7.5 ns with the wire estimate, as before. Synthesized alone,
+the edge loop has 2,934 flops and 28,776 cells, against 1,952 flops and 29,510
+cells in the two-stage form. The extra flops are the select register (490), the
+wider first register and the second register, which holds both luma results.
+The edge loop is not yet placed in this form. Run r03 placed the two-stage form,
+whose first stage arrived at 15.07 ns, with 2.6 ns in the fan-out tree of its
+select, 2.6 ns in the select and 9.9 ns in the decisions and arithmetic.
 
 Line buffer
 -----------
@@ -559,8 +620,8 @@ in bits ``8 (n w + c) + 7`` to ``8 (n w + c)``.
    * - seg_valid
      - in
      - 1
-     - the segment enters the first stage in this cycle and is written back
-       at the end of the next (never together with ``load``)
+     - the segment enters the select stage in this cycle and is written back
+       at the end of the third cycle after it (never together with ``load``)
    * - seg_sel
      - in
      - 3
@@ -597,11 +658,13 @@ in bits ``8 (n w + c) + 7`` to ``8 (n w + c)``.
      - the chroma windows, 7 rows of 4
 
 The segment fields (``seg_sel`` to ``seg_chroma_no_q``) are taken with
-``seg_valid``, one cycle ahead of the write-back. A segment written back at the
-end of slot cycle ``k + 2`` is presented in slot cycle ``k + 1``, so segment 0
-is presented in the cycle after the load. The fields are ignored while
-``seg_valid`` is low, and ``seg_sel`` must follow the slot schedule, which the
-edge loop checks in simulation.
+``seg_valid``, three cycles ahead of the write-back. The segments are presented
+one a cycle from the cycle after the load, in the order 0, 1, 4, 5, 2, 3, 6, 7
+of ``seg_sel``, so the segment in position ``p`` of that order is presented in
+slot cycle ``p + 1``. The fields are ignored while ``seg_valid`` is low, and
+``seg_sel`` must follow this order, which the edge loop checks in simulation.
+The window outputs change at the end of slot cycles 4 to 11, and a reader that
+needs a segment's result must wait for the cycle after its write-back.
 
 The segments map onto the window as follows. A line ``l`` runs from 0 to 3.
 

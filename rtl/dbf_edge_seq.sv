@@ -792,9 +792,11 @@ module dbf_edge_seq
 
   assign row_end = slot_busy && (slot_t == 4'd15) && edge_row_last;
 
-  // Segments: written back at slot cycles 2 to 9 and presented a cycle earlier. The fields
-  // of segment 0 are registered at the start edge, together with the edge stage registers,
-  // so they are taken from the lookahead registers.
+  // Segments: presented at slot cycles 1 to 8 and written back three cycles later. Position
+  // p = slot_t carries segment {p[1], p[2], p[0]}, which gives the order 0, 1, 4, 5, 2, 3, 6, 7,
+  // so each horizontal segment comes four cycles after the vertical one that it reads. The
+  // fields of segment 0 are registered at the start edge, together with the edge stage
+  // registers, so they are taken from the lookahead registers.
 
   logic [2:0] next_sel;
   logic [6:0] first_beta;
@@ -802,7 +804,7 @@ module dbf_edge_seq
   logic       first_no_p;
   logic       first_no_q;
 
-  assign next_sel = slot_t[2:0];
+  assign next_sel = {slot_t[1], slot_t[2], slot_t[0]};
   assign first_beta = start ? la_beta_vertical : edge_beta_vertical;
   assign first_tc = start ? la_tc_top : edge_tc_top;
   assign first_no_p = start ? la_bypass_left : edge_bypass_left;
@@ -884,7 +886,9 @@ module dbf_edge_seq
     endcase
   end
 
-  // Bank accesses: edge stage writes at slot cycles 4 to 10, lookahead reads after them
+  // Bank accesses: edge stage writes at slot cycles 6 to 10, lookahead reads after them
+  // The luma words wait until cycles 6 and 7, because the vertical bottom segment is written
+  // back at the end of cycle 5.
 
   logic       luma_write;
   logic       chroma_write;
@@ -900,7 +904,7 @@ module dbf_edge_seq
   assign write_left_ok = (edge_kind != KIND_FLUSH) && (edge_bx != 9'd0);
   assign write_right_ok = (edge_kind == KIND_BLOCK);
   assign chroma_write_word = 2'(slot_t - 4'd7);
-  assign luma_write = slot_busy && (((slot_t == 4'd4) && write_left_ok) || ((slot_t == 4'd5) && write_right_ok));
+  assign luma_write = slot_busy && (((slot_t == 4'd6) && write_left_ok) || ((slot_t == 4'd7) && write_right_ok));
   assign chroma_write = slot_busy && (slot_t >= 4'd7) && (slot_t <= 4'd10)
                      && (chroma_write_word[0] ? write_right_ok : write_left_ok);
 
@@ -913,7 +917,7 @@ module dbf_edge_seq
     if (luma_write) begin
       luma_en = 1'b1;
       luma_we = 1'b1;
-      luma_word = (slot_t == 4'd5);
+      luma_word = (slot_t == 4'd7);
       luma_addr = write_luma_base + {8'd0, luma_word};
     end else begin
       luma_en = bank_read && (bank_count < 3'd2);

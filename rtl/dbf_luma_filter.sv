@@ -1,21 +1,28 @@
-// HEVC luma deblocking of one four-line segment (ITU-T H.265, 8.7.2.5.3 to 8.7.2.5.7), in two stages.
-// The first stage takes the segment's samples a cycle before the loop writes them back. It
-// forms the decision terms from lines 0 and 3, the strong results, the normal filter's delta
-// clipped to tC and its p1 and q1 terms, each from the samples in parallel. The second stage
-// combines the decisions, adds delta and picks each sample's result. p3 and q3 never change,
-// so they are not passed on.
+// HEVC luma deblocking of one four-line segment (ITU-T H.265, 8.7.2.5.3 to 8.7.2.5.7), in three stages.
+// The select stage registers the samples that the edge loop picks out of its window, with the
+// segment's fields and the differences q0 - p0 and q1 - p1. The first stage forms the absolute
+// differences of the decisions, the strong filter's sums, the normal filter's delta clipped to
+// tC and its p1 and q1 terms. The second finishes the decisions, clips the strong results to
+// 2 tC, finishes the normal filter and registers both results with their write flags, so that
+// the loop picks one as it writes back.
 module dbf_luma_filter (
-  input  logic                 clk,
+  input  logic                 select_clk,
+  input  logic                 first_clk,
+  input  logic                 second_clk,
   input  logic [3:0][7:0][7:0] line_in,
-  input  logic [6:0]           beta,
-  input  logic [4:0]           tc,
-  input  logic                 no_p,
-  input  logic                 no_q,
-  output logic [3:0][5:0][7:0] line_out
+  input  logic [6:0]           beta_in,
+  input  logic [4:0]           tc_in,
+  input  logic                 no_p_in,
+  input  logic                 no_q_in,
+  output logic [3:0][5:0][7:0] strong_out,
+  output logic [3:0][5:0]      strong_write,
+  output logic [3:0][3:0][7:0] normal_out,
+  output logic [3:0][3:0]      normal_write
 );
 
-  // Sample k of line l is line_in[l][k]: p3, p2, p1, p0 at k = 0 to 3, q0 to q3 at 4 to 7.
-  // line_out[l][k] is sample k + 1.
+  // Sample k of line l is line[l][k]: p3, p2, p1, p0 at k = 0 to 3, q0 to q3 at 4 to 7.
+  // strong_out[l][k] is sample k + 1 (p2 to q2), normal_out[l][k] sample k + 2 (p1 to q1).
+  // p3 and q3 never change, so they are not passed on.
 
   // Absolute difference, with both subtractions side by side
   function automatic logic [7:0] difference(input logic [7:0] a, input logic [7:0] b);
@@ -37,19 +44,25 @@ module dbf_luma_filter (
     return plus[10] ? minus : plus[8:0];
   endfunction
 
-  function automatic logic [7:0] clip_tc(input logic [7:0] sample, input logic [4:0] limit, input logic [10:0] value);
+  // Strong result clipped to 2 tC around the sample. The two tests are each one sum with
+  // value, sample and 2 tC, so they do not wait for the bounds.
+  function automatic logic [7:0] clip_tc(input logic [7:0] sample, input logic [4:0] limit, input logic [7:0] value);
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [9:0] below;
+    logic [9:0] above;
     logic [8:0] low;
     logic [8:0] high;
+    /* verilator lint_on UNUSEDSIGNAL */
+    below = 10'(value) + 10'({limit, 1'b0}) - 10'(sample);
+    above = 10'(sample) + 10'({limit, 1'b0}) - 10'(value);
     low = 9'(sample) - 9'({limit, 1'b0});
     high = 9'(sample) + 9'({limit, 1'b0});
-    if (low[8])
-      low = 9'd0;
-    if (value < 11'(low))
+    if (below[9])
       return 8'(low);
-    else if (value > 11'(high))
+    else if (above[9])
       return 8'(high);
     else
-      return 8'(value);
+      return value;
   endfunction
 
   function automatic logic [7:0] clip1(input logic signed [11:0] value);
@@ -61,76 +74,83 @@ module dbf_luma_filter (
       return value[7:0];
   endfunction
 
-  // Decision terms
-  // Each compare is a sum less its threshold, so one carry-save tree and a sign bit decide it.
-  logic [8:0]         dp0;
-  logic [8:0]         dp3;
-  logic [8:0]         dq0;
-  logic [8:0]         dq3;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [12:0]        d_margin;
-  logic [12:0]        dp_margin;
-  logic [12:0]        dq_margin;
-  logic [12:0]        dpq0_margin;
-  logic [12:0]        dpq3_margin;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [6:0]         side_threshold;
-  logic [6:0]         tc_strong_threshold;
-  logic [9:0]         tc_ten;
+  // Select stage register
+  logic [3:0][7:0][7:0] line;
+  logic [3:0][8:0]      inner_next;
+  logic [3:0][8:0]      outer_next;
+  logic [3:0][8:0]      inner;
+  logic [3:0][8:0]      outer;
+  logic [6:0]           beta;
+  logic [4:0]           tc;
+  logic [8:0]           tc_ten;
+  logic                 no_p;
+  logic                 no_q;
 
-  assign dp0 = second_difference(line_in[0][1], line_in[0][2], line_in[0][3]);
-  assign dp3 = second_difference(line_in[3][1], line_in[3][2], line_in[3][3]);
-  assign dq0 = second_difference(line_in[0][6], line_in[0][5], line_in[0][4]);
-  assign dq3 = second_difference(line_in[3][6], line_in[3][5], line_in[3][4]);
+  for (genvar l = 0; l < 4; l++) begin : line_select
+    assign inner_next[l] = 9'(line_in[l][4]) - 9'(line_in[l][3]);
+    assign outer_next[l] = 9'(line_in[l][5]) - 9'(line_in[l][2]);
+  end
 
-  assign side_threshold = 7'((beta + (beta >> 1)) >> 3);
-  assign tc_strong_threshold = 7'(((5 * tc) + 1) >> 1);
-  assign tc_ten = 10'({tc, 3'b000}) + 10'({tc, 1'b0});
+  always_ff @(posedge select_clk) begin
+    line <= line_in;
+    inner <= inner_next;
+    outer <= outer_next;
+    beta <= beta_in;
+    tc <= tc_in;
+    tc_ten <= 9'({tc_in, 3'b000}) + 9'({tc_in, 1'b0});
+    no_p <= no_p_in;
+    no_q <= no_q_in;
+  end
 
-  assign d_margin = 13'(dp0) + 13'(dq0) + 13'(dp3) + 13'(dq3) - 13'(beta);
-  assign dp_margin = 13'(dp0) + 13'(dp3) - 13'(side_threshold);
-  assign dq_margin = 13'(dq0) + 13'(dq3) - 13'(side_threshold);
-  assign dpq0_margin = 13'({dp0, 1'b0}) + 13'({dq0, 1'b0}) - 13'(beta >> 2);
-  assign dpq3_margin = 13'({dp3, 1'b0}) + 13'({dq3, 1'b0}) - 13'(beta >> 2);
-
-  // Stage register contents
+  // First stage register contents
   typedef struct packed {
     logic [5:0][7:0]   sample;
-    logic [5:0][7:0]   strong_value;
+    logic [5:0][7:0]   strong_sum;
     logic signed [5:0] delta;
     logic signed [8:0] half_p;
     logic signed [8:0] half_q;
     logic              delta_small;
-  } line_stage_t;
+  } line_first_t;
 
   typedef struct packed {
-    logic       filter_on;
-    logic       strong_line0;
-    logic       strong_line3;
-    logic       extend_p;
-    logic       extend_q;
+    logic [8:0] dp0;
+    logic [8:0] dp3;
+    logic [8:0] dq0;
+    logic [8:0] dq3;
+    logic [8:0] flat0;
+    logic [8:0] flat3;
+    logic [7:0] step0;
+    logic [7:0] step3;
+    logic [6:0] beta;
+    logic [6:0] side_threshold;
+    logic [6:0] step_threshold;
+    logic [4:0] tc;
     logic       no_p;
     logic       no_q;
-    logic [3:0] tc_half;
-  } segment_stage_t;
+  } segment_first_t;
 
-  line_stage_t [3:0] stage_next;
-  line_stage_t [3:0] stage;
-  segment_stage_t    segment_next;
-  segment_stage_t    segment;
+  line_first_t [3:0] first_next;
+  line_first_t [3:0] first;
+  segment_first_t    segment_next;
+  segment_first_t    segment;
 
-  assign segment_next.filter_on = d_margin[12];
-  assign segment_next.strong_line0 = dpq0_margin[12]
-                              && ((9'(difference(line_in[0][0], line_in[0][3])) + 9'(difference(line_in[0][4], line_in[0][7]))) < 9'(beta >> 3))
-                              && (difference(line_in[0][3], line_in[0][4]) < 8'(tc_strong_threshold));
-  assign segment_next.strong_line3 = dpq3_margin[12]
-                              && ((9'(difference(line_in[3][0], line_in[3][3])) + 9'(difference(line_in[3][4], line_in[3][7]))) < 9'(beta >> 3))
-                              && (difference(line_in[3][3], line_in[3][4]) < 8'(tc_strong_threshold));
-  assign segment_next.extend_p = dp_margin[12];
-  assign segment_next.extend_q = dq_margin[12];
+  // First stage: decision terms
+  // dp and dq are |p2 - 2 p1 + p0| and |q2 - 2 q1 + q0|, flat is |p3 - p0| + |q0 - q3| and
+  // step is |p0 - q0|, all on lines 0 and 3.
+  assign segment_next.dp0 = second_difference(line[0][1], line[0][2], line[0][3]);
+  assign segment_next.dp3 = second_difference(line[3][1], line[3][2], line[3][3]);
+  assign segment_next.dq0 = second_difference(line[0][6], line[0][5], line[0][4]);
+  assign segment_next.dq3 = second_difference(line[3][6], line[3][5], line[3][4]);
+  assign segment_next.flat0 = 9'(difference(line[0][0], line[0][3])) + 9'(difference(line[0][4], line[0][7]));
+  assign segment_next.flat3 = 9'(difference(line[3][0], line[3][3])) + 9'(difference(line[3][4], line[3][7]));
+  assign segment_next.step0 = difference(line[0][3], line[0][4]);
+  assign segment_next.step3 = difference(line[3][3], line[3][4]);
+  assign segment_next.beta = beta;
+  assign segment_next.side_threshold = 7'((beta + (beta >> 1)) >> 3);
+  assign segment_next.step_threshold = 7'(((5 * tc) + 1) >> 1);
+  assign segment_next.tc = tc;
   assign segment_next.no_p = no_p;
   assign segment_next.no_q = no_q;
-  assign segment_next.tc_half = tc[4:1];
 
   for (genvar l = 0; l < 4; l++) begin : line_first
 
@@ -143,26 +163,28 @@ module dbf_luma_filter (
     logic [7:0] q2;
     logic [7:0] q3;
 
-    assign p3 = line_in[l][0];
-    assign p2 = line_in[l][1];
-    assign p1 = line_in[l][2];
-    assign p0 = line_in[l][3];
-    assign q0 = line_in[l][4];
-    assign q1 = line_in[l][5];
-    assign q2 = line_in[l][6];
-    assign q3 = line_in[l][7];
+    assign p3 = line[l][0];
+    assign p2 = line[l][1];
+    assign p1 = line[l][2];
+    assign p0 = line[l][3];
+    assign q0 = line[l][4];
+    assign q1 = line[l][5];
+    assign q2 = line[l][6];
+    assign q3 = line[l][7];
 
-    // Strong filter, clipped to 2 tC around each sample
-    assign stage_next[l].strong_value[2] = clip_tc(p0, tc, (11'(p2) + 11'({p1, 1'b0}) + 11'({p0, 1'b0}) + 11'({q0, 1'b0}) + 11'(q1) + 11'd4) >> 3);
-    assign stage_next[l].strong_value[1] = clip_tc(p1, tc, (11'(p2) + 11'(p1) + 11'(p0) + 11'(q0) + 11'd2) >> 2);
-    assign stage_next[l].strong_value[0] = clip_tc(p2, tc, (11'({p3, 1'b0}) + 11'({p2, 1'b0}) + 11'(p2) + 11'(p1) + 11'(p0) + 11'(q0) + 11'd4) >> 3);
-    assign stage_next[l].strong_value[3] = clip_tc(q0, tc, (11'(p1) + 11'({p0, 1'b0}) + 11'({q0, 1'b0}) + 11'({q1, 1'b0}) + 11'(q2) + 11'd4) >> 3);
-    assign stage_next[l].strong_value[4] = clip_tc(q1, tc, (11'(p0) + 11'(q0) + 11'(q1) + 11'(q2) + 11'd2) >> 2);
-    assign stage_next[l].strong_value[5] = clip_tc(q2, tc, (11'(p0) + 11'(q0) + 11'(q1) + 11'({q2, 1'b0}) + 11'(q2) + 11'({q3, 1'b0}) + 11'd4) >> 3);
+    // Strong filter sums, clipped in the second stage
+    assign first_next[l].strong_sum[2] = 8'((11'(p2) + 11'({p1, 1'b0}) + 11'({p0, 1'b0}) + 11'({q0, 1'b0}) + 11'(q1) + 11'd4) >> 3);
+    assign first_next[l].strong_sum[1] = 8'((11'(p2) + 11'(p1) + 11'(p0) + 11'(q0) + 11'd2) >> 2);
+    assign first_next[l].strong_sum[0] = 8'((11'({p3, 1'b0}) + 11'({p2, 1'b0}) + 11'(p2) + 11'(p1) + 11'(p0) + 11'(q0) + 11'd4) >> 3);
+    assign first_next[l].strong_sum[3] = 8'((11'(p1) + 11'({p0, 1'b0}) + 11'({q0, 1'b0}) + 11'({q1, 1'b0}) + 11'(q2) + 11'd4) >> 3);
+    assign first_next[l].strong_sum[4] = 8'((11'(p0) + 11'(q0) + 11'(q1) + 11'(q2) + 11'd2) >> 2);
+    assign first_next[l].strong_sum[5] = 8'((11'(p0) + 11'(q0) + 11'(q1) + 11'({q2, 1'b0}) + 11'(q2) + 11'({q3, 1'b0}) + 11'd4) >> 3);
 
     // Normal filter delta
     // The sum x = 9 (q0 - p0) - 3 (q1 - p1) + 8 gives delta = x >> 4. The clip and the
     // 10 tC test compare x itself against multiples of 16 tC, so they do not wait for delta.
+    logic signed [13:0] inner_wide;
+    logic signed [13:0] outer_wide;
     logic signed [13:0] x;
     /* verilator lint_off UNUSEDSIGNAL */
     logic signed [13:0] above_tc;
@@ -172,50 +194,84 @@ module dbf_luma_filter (
     logic signed [9:0]  delta_raw;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    assign x = 14'({q0, 3'b000}) + 14'(q0) + 14'({p1, 1'b0}) + 14'(p1) + 14'sd8
-             - 14'({p0, 3'b000}) - 14'(p0) - 14'({q1, 1'b0}) - 14'(q1);
-    assign above_tc = 14'({q0, 3'b000}) + 14'(q0) + 14'({p1, 1'b0}) + 14'(p1) + 14'sd8 - 14'sd16
-                    - 14'({p0, 3'b000}) - 14'(p0) - 14'({q1, 1'b0}) - 14'(q1) - 14'({tc, 4'b0000});
-    assign below_tc = 14'({q0, 3'b000}) + 14'(q0) + 14'({p1, 1'b0}) + 14'(p1) + 14'sd8
-                    - 14'({p0, 3'b000}) - 14'(p0) - 14'({q1, 1'b0}) - 14'(q1) + 14'({tc, 4'b0000});
-    assign above_ten = 14'({q0, 3'b000}) + 14'(q0) + 14'({p1, 1'b0}) + 14'(p1) + 14'sd8
-                     - 14'({p0, 3'b000}) - 14'(p0) - 14'({q1, 1'b0}) - 14'(q1) - 14'({tc_ten, 4'b0000});
-    assign below_ten = 14'({q0, 3'b000}) + 14'(q0) + 14'({p1, 1'b0}) + 14'(p1) + 14'sd8 - 14'sd16
-                     - 14'({p0, 3'b000}) - 14'(p0) - 14'({q1, 1'b0}) - 14'(q1) + 14'({tc_ten, 4'b0000});
+    assign inner_wide = 14'(signed'(inner[l]));
+    assign outer_wide = 14'(signed'(outer[l]));
+    assign x = (inner_wide <<< 3) + inner_wide - (outer_wide <<< 1) - outer_wide + 14'sd8;
+    assign above_tc = (inner_wide <<< 3) + inner_wide - (outer_wide <<< 1) - outer_wide - 14'sd8 - 14'({tc, 4'b0000});
+    assign below_tc = (inner_wide <<< 3) + inner_wide - (outer_wide <<< 1) - outer_wide + 14'sd8 + 14'({tc, 4'b0000});
+    assign above_ten = (inner_wide <<< 3) + inner_wide - (outer_wide <<< 1) - outer_wide + 14'sd8 - 14'({tc_ten, 4'b0000});
+    assign below_ten = (inner_wide <<< 3) + inner_wide - (outer_wide <<< 1) - outer_wide - 14'sd8 + 14'({tc_ten, 4'b0000});
     assign delta_raw = 10'(x >>> 4);
 
     // above_tc >= 0 means delta > tC, below_tc < 0 means delta < -tC
-    assign stage_next[l].delta = !above_tc[13] ? signed'(6'(tc))
+    assign first_next[l].delta = !above_tc[13] ? signed'(6'(tc))
                                : below_tc[13] ? -signed'(6'(tc))
                                : 6'(delta_raw);
 
-    assign stage_next[l].delta_small = above_ten[13] && !below_ten[13];
-    assign stage_next[l].half_p = 9'(((10'(p2) + 10'(p0) + 10'd1) >> 1) - 10'(p1));
-    assign stage_next[l].half_q = 9'(((10'(q2) + 10'(q0) + 10'd1) >> 1) - 10'(q1));
-    assign stage_next[l].sample = line_in[l][6:1];
+    assign first_next[l].delta_small = above_ten[13] && !below_ten[13];
+    assign first_next[l].half_p = 9'(((10'(p2) + 10'(p0) + 10'd1) >> 1) - 10'(p1));
+    assign first_next[l].half_q = 9'(((10'(q2) + 10'(q0) + 10'd1) >> 1) - 10'(q1));
+    assign first_next[l].sample = line[l][6:1];
 
   end
 
-  // Stage register
-  always_ff @(posedge clk) begin
-    stage <= stage_next;
+  always_ff @(posedge first_clk) begin
+    first <= first_next;
     segment <= segment_next;
   end
 
   // Second stage: decisions
-  logic use_strong;
-  logic use_normal;
-  logic strong_p;
-  logic strong_q;
+  // Each compare is a sum less its threshold, so one carry-save tree and a sign bit decide it.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [12:0] d_margin;
+  logic [12:0] dp_margin;
+  logic [12:0] dq_margin;
+  logic [12:0] dpq0_margin;
+  logic [12:0] dpq3_margin;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        filter_on;
+  logic        strong_line0;
+  logic        strong_line3;
+  logic        extend_p;
+  logic        extend_q;
+  logic        use_strong;
+  logic        use_normal;
+  logic        strong_p;
+  logic        strong_q;
+  logic        normal_p;
+  logic        normal_q;
 
-  assign use_strong = segment.filter_on && segment.strong_line0 && segment.strong_line3;
-  assign use_normal = segment.filter_on && !(segment.strong_line0 && segment.strong_line3);
+  assign d_margin = 13'(segment.dp0) + 13'(segment.dq0) + 13'(segment.dp3) + 13'(segment.dq3) - 13'(segment.beta);
+  assign dp_margin = 13'(segment.dp0) + 13'(segment.dp3) - 13'(segment.side_threshold);
+  assign dq_margin = 13'(segment.dq0) + 13'(segment.dq3) - 13'(segment.side_threshold);
+  assign dpq0_margin = 13'({segment.dp0, 1'b0}) + 13'({segment.dq0, 1'b0}) - 13'(segment.beta >> 2);
+  assign dpq3_margin = 13'({segment.dp3, 1'b0}) + 13'({segment.dq3, 1'b0}) - 13'(segment.beta >> 2);
+
+  assign filter_on = d_margin[12];
+  assign strong_line0 = dpq0_margin[12]
+                     && (segment.flat0 < 9'(segment.beta >> 3))
+                     && (segment.step0 < 8'(segment.step_threshold));
+  assign strong_line3 = dpq3_margin[12]
+                     && (segment.flat3 < 9'(segment.beta >> 3))
+                     && (segment.step3 < 8'(segment.step_threshold));
+  assign extend_p = dp_margin[12];
+  assign extend_q = dq_margin[12];
+
+  assign use_strong = filter_on && strong_line0 && strong_line3;
+  assign use_normal = filter_on && !(strong_line0 && strong_line3);
   assign strong_p = use_strong && !segment.no_p;
   assign strong_q = use_strong && !segment.no_q;
+  assign normal_p = use_normal && !segment.no_p;
+  assign normal_q = use_normal && !segment.no_q;
 
-  // Second stage: normal filter and result select
+  // Second stage: strong clip and normal filter
   // p1 + clip3(-h, h, (half_p + delta) >> 1) takes one of three values: p1 - h, p1 + h, or
   // (2 p1 + half_p + delta) >> 1. All three and the two range tests are formed side by side.
+  logic [3:0][5:0][7:0] strong_next;
+  logic [3:0][5:0]      strong_write_next;
+  logic [3:0][3:0][7:0] normal_next;
+  logic [3:0][3:0]      normal_write_next;
+
   for (genvar l = 0; l < 4; l++) begin : line_second
 
     logic signed [11:0] delta;
@@ -226,19 +282,24 @@ module dbf_luma_filter (
     logic [7:0]         p0;
     logic [7:0]         q0;
     logic [7:0]         q1;
-    logic               normal_p;
-    logic               normal_q;
+    logic               small_p;
+    logic               small_q;
 
-    assign delta = 12'(signed'(stage[l].delta));
-    assign limit = 12'(segment.tc_half);
-    assign half_p = 12'(signed'(stage[l].half_p));
-    assign half_q = 12'(signed'(stage[l].half_q));
-    assign p1 = stage[l].sample[1];
-    assign p0 = stage[l].sample[2];
-    assign q0 = stage[l].sample[3];
-    assign q1 = stage[l].sample[4];
-    assign normal_p = use_normal && stage[l].delta_small && !segment.no_p;
-    assign normal_q = use_normal && stage[l].delta_small && !segment.no_q;
+    assign delta = 12'(signed'(first[l].delta));
+    assign limit = 12'(segment.tc[4:1]);
+    assign half_p = 12'(signed'(first[l].half_p));
+    assign half_q = 12'(signed'(first[l].half_q));
+    assign p1 = first[l].sample[1];
+    assign p0 = first[l].sample[2];
+    assign q0 = first[l].sample[3];
+    assign q1 = first[l].sample[4];
+    assign small_p = normal_p && first[l].delta_small;
+    assign small_q = normal_q && first[l].delta_small;
+
+    for (genvar k = 0; k < 6; k++) begin : strong_sample
+      assign strong_next[l][k] = clip_tc(first[l].sample[k], segment.tc, first[l].strong_sum[k]);
+      assign strong_write_next[l][k] = (k < 3) ? strong_p : strong_q;
+    end
 
     logic signed [11:0] p1_sum;
     logic signed [11:0] q1_sum;
@@ -248,10 +309,6 @@ module dbf_luma_filter (
     logic signed [11:0] q1_low;
     logic signed [11:0] q1_high;
     /* verilator lint_on UNUSEDSIGNAL */
-    logic [7:0]         normal_p1;
-    logic [7:0]         normal_p0;
-    logic [7:0]         normal_q0;
-    logic [7:0]         normal_q1;
 
     assign p1_sum = (signed'(12'({p1, 1'b0})) + half_p + delta) >>> 1;
     assign q1_sum = (signed'(12'({q1, 1'b0})) + half_q - delta) >>> 1;
@@ -260,26 +317,27 @@ module dbf_luma_filter (
     assign q1_low = half_q - delta + 12'({limit, 1'b0});
     assign q1_high = half_q - delta - 12'({limit, 1'b0}) - 12'sd2;
 
-    assign normal_p1 = p1_low[11]   ? clip1(12'(p1) - limit)
-                     : !p1_high[11] ? clip1(12'(p1) + limit)
-                     : clip1(p1_sum);
-    assign normal_q1 = q1_low[11]   ? clip1(12'(q1) - limit)
-                     : !q1_high[11] ? clip1(12'(q1) + limit)
-                     : clip1(q1_sum);
-    assign normal_p0 = clip1(12'(p0) + delta);
-    assign normal_q0 = clip1(12'(q0) - delta);
+    assign normal_next[l][0] = p1_low[11]   ? clip1(12'(p1) - limit)
+                             : !p1_high[11] ? clip1(12'(p1) + limit)
+                             : clip1(p1_sum);
+    assign normal_next[l][1] = clip1(12'(p0) + delta);
+    assign normal_next[l][2] = clip1(12'(q0) - delta);
+    assign normal_next[l][3] = q1_low[11]   ? clip1(12'(q1) - limit)
+                             : !q1_high[11] ? clip1(12'(q1) + limit)
+                             : clip1(q1_sum);
 
-    assign line_out[l][0] = strong_p ? stage[l].strong_value[0] : stage[l].sample[0];
-    assign line_out[l][1] = strong_p ? stage[l].strong_value[1]
-                          : (normal_p && segment.extend_p) ? normal_p1
-                          : p1;
-    assign line_out[l][2] = strong_p ? stage[l].strong_value[2] : normal_p ? normal_p0 : p0;
-    assign line_out[l][3] = strong_q ? stage[l].strong_value[3] : normal_q ? normal_q0 : q0;
-    assign line_out[l][4] = strong_q ? stage[l].strong_value[4]
-                          : (normal_q && segment.extend_q) ? normal_q1
-                          : q1;
-    assign line_out[l][5] = strong_q ? stage[l].strong_value[5] : stage[l].sample[5];
+    assign normal_write_next[l][0] = small_p && extend_p;
+    assign normal_write_next[l][1] = small_p;
+    assign normal_write_next[l][2] = small_q;
+    assign normal_write_next[l][3] = small_q && extend_q;
 
+  end
+
+  always_ff @(posedge second_clk) begin
+    strong_out <= strong_next;
+    strong_write <= strong_write_next;
+    normal_out <= normal_next;
+    normal_write <= normal_write_next;
   end
 
 endmodule
