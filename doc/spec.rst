@@ -57,12 +57,12 @@ holds the block between slots and never in the middle of one.
 Slot schedule
 -------------
 
-Cycle 0 of a slot loads the window. The segments take cycles 2 to 9 in a fixed
-order: luma vertical top, vertical bottom, horizontal left and horizontal
-right, then Cb vertical, Cr vertical, Cb horizontal and Cr horizontal. A segment
-that is not filtered keeps its cycle with ``seg_valid`` low, so no segment ever
-reads a sample written in the cycle before it. The luma words are written to
-the banks in cycles 4 and 5, the chroma words in cycles 7 to 10, and the reads
+Cycle 0 of a slot loads the window. The segments are selected in cycles 1 to 8
+and written back in cycles 4 to 11, in a fixed order: luma vertical top and
+bottom, Cb and Cr vertical, luma horizontal left and right, then Cb and Cr
+horizontal. A segment that is not filtered keeps its cycle with ``seg_valid``
+low, so the schedule never depends on the data. The luma words are written to
+the banks in cycles 6 and 7, the chroma words in cycles 7 to 10, and the reads
 for the next slot are issued in cycles 11 to 14 (at once when no slot runs).
 ``row_end`` pulses in cycle 15 of a row's last slot.
 
@@ -122,17 +122,17 @@ The loop filters one segment a cycle: four lines across one edge, eight luma
 samples a line (p3 to q3) or four chroma samples (p1 to q1). The luma segments
 of a block slot are the two halves of the vertical edge at ``x0`` (window rows
 ``y0`` to ``y0 + 3``, then ``y0 + 4`` to ``y0 + 7``), then the horizontal edge
-at ``y0`` over columns ``x0 - 4`` to ``x0 - 1`` and ``x0`` to ``x0 + 3``. The
-horizontal segments read samples that the vertical top segment wrote, and the
-loop writes one segment into the window every cycle, so a horizontal segment
-follows the vertical ones with no bubble. The fixed order puts the vertical
-bottom segment between the top one and the horizontal ones, so every segment's
-samples are final a cycle before its own. The loop therefore selects and
-mostly computes each segment in that cycle and writes it back in its own, as
-"Loop stages" describes, and the window changes exactly as in the form that
-does it all in one cycle. A chroma vertical
-segment (when ``x0`` is a multiple of 16) and a chroma horizontal segment (when
-``y0`` is a multiple of 16) follow for each plane.
+at ``y0`` over columns ``x0 - 4`` to ``x0 - 1`` and ``x0`` to ``x0 + 3``. A
+chroma vertical segment (when ``x0`` is a multiple of 16) and a chroma
+horizontal segment (when ``y0`` is a multiple of 16) come for each plane. The
+horizontal segments read samples that the vertical segment of their plane
+wrote, and the loop writes one segment into the window every cycle with no
+bubble between them. The fixed order puts three other segments between each
+vertical segment and the horizontal ones that read it, so every segment's
+samples are final three cycles before its write-back. The loop therefore
+selects and filters each segment over those cycles, as "Loop stages"
+describes, and each segment sees the window that it would see in the form that
+does it all in one cycle.
 
 A segment is skipped where its edge lies on the picture boundary, where all its
 lines lie outside the picture, where its Bs is 0 (luma) or below 2 (chroma), and
