@@ -4,7 +4,8 @@ Design review
 This table keeps every fault found in the plan before design work began, with
 the case that shows it, how this design removes it, and the bench run or
 physical check that would fail without the fix. Rows R1 to R12 come from the
-design review of the plan, and rows A to F from a second review of the plan.
+design review of the plan, rows A to F from a second review of the plan, and
+row G from the review of the loop's four-stage form.
 Where the fix in this design differs from the one first proposed for the plan,
 the row gives the one in this design. The bench runs are named by their
 ``+test`` argument.
@@ -24,14 +25,13 @@ the row gives the one in this design. The bench runs are named by their
        normal and chroma filters side by side) arrived at 19 to 22 ns at ss in
        a trial synthesis and placement, against about 11.9 ns available. Most of
        it is the normal filter's chain of three adds and three clips.
-     - The loop (window, segment select, decisions and filters) stays in one
-       cycle, and β, tC and the segment enables come from the lookahead stage.
-       The plain form is written first and its output trace is the reference.
-       Each restructured form, with the terms known a cycle early taken out of
-       the loop, carry-save sums and the clip cases in parallel, must
-       reproduce that trace cycle for cycle.
-     - placement run (loop at ss), and the trace match of each restructured
-       form against the reference trace
+     - The loop writes one segment into the window every cycle, and β, tC and
+       the segment enables come from the lookahead stage. The plain form is
+       written first and its output trace is the reference. Each restructured
+       form must reproduce that trace cycle for cycle. The form in use selects,
+       filters and writes back each segment over four cycles (row G).
+     - placement runs r03 and r05 (loop at ss), and the trace match of each
+       restructured form against the reference trace
    * - R2
      - high
      - No slot did a picture's bottom four luma rows and two chroma rows per
@@ -202,3 +202,20 @@ the row gives the one in this design. The bench runs are named by their
      - ``SCHROMA`` enters the stream's shadow at its picture start, together
        with the geometry.
      - errors (mid-picture register writes)
+   * - G
+     - high
+     - The two-stage loop placed at ss (run r03) arrived at 15.07 ns in its
+       first stage against 11.52 ns required: 2.6 ns in the select's fan-out
+       tree, 2.6 ns in the select and 9.9 ns in the decisions and arithmetic.
+       The second stage missed by 3.24 ns.
+     - Segments run in the order 0, 1, 4, 5, 2, 3, 6, 7, so every horizontal
+       segment comes four positions after the vertical segment that it reads,
+       and each segment is selected, filtered over two stages and written back
+       in four cycles. The luma bank words move to slot cycles 6 and 7, after
+       the vertical bottom segment. The review found no functional fault, and
+       corrected the schedule text of the specification. The stage clock gates
+       still open for skipped segments, which costs power only and is left as
+       it is.
+     - trace match (case mixed) and, for the review, cases narrow, four,
+       trunc, adjacent and workload; the loop's own assertions; placement run
+       r05

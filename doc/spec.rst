@@ -279,18 +279,21 @@ behind its clock gates.
      - 6.4
      - 12.5
 
-The four loop stages meet their budget with the wire estimate. The two-stage
-form, measured the same way, arrived at 8.1 and 16.4 ns in its first stage
-(ring, select and arithmetic) and at 7.4 and 15.4 ns in its second (normal
-filter, result select and write-back), and the single-cycle form at 13.6 and
-27.3 ns window to window. With ``load`` arriving 5.0 ns after the clock, its
-worst path ends at 7.5 ns with the wire estimate, as before. Synthesized alone,
-the edge loop has 2,934 flops and 28,776 cells, against 1,952 flops and 29,510
-cells in the two-stage form. The extra flops are the select register (490), the
-wider first register and the second register, which holds both luma results.
-The edge loop is not yet placed in this form. Run r03 placed the two-stage form,
-whose first stage arrived at 15.07 ns, with 2.6 ns in the fan-out tree of its
-select, 2.6 ns in the select and 9.9 ns in the decisions and arithmetic.
+The select stage meets its budget with the wire estimate, and the first and
+second stages are 0.4 and 0.6 ns over it, which placement repairs. Placed, the
+loop no longer holds the worst path (run r05, setup at ss -0.053 ns after
+placement, on a path from the SAO step register to the output beat register).
+The two-stage form, measured the same way, arrived at 8.1 and 16.4 ns in its
+first stage (ring, select and arithmetic) and at 7.4 and 15.4 ns in its second
+(normal filter, result select and write-back), and the single-cycle form at
+13.6 and 27.3 ns window to window. With ``load`` arriving 5.0 ns after the
+clock, its worst path ends at 7.5 ns with the wire estimate, as before.
+Synthesized alone, the edge loop has 2,934 flops and 28,776 cells, against
+1,952 flops and 29,510 cells in the two-stage form. The extra flops are the
+select register (490), the wider first register and the second register, which
+holds both luma results. Run r03 placed the two-stage form, whose first stage
+arrived at 15.07 ns, with 2.6 ns in the fan-out tree of its select, 2.6 ns in
+the select and 9.9 ns in the decisions and arithmetic.
 
 Line buffer
 -----------
@@ -810,8 +813,9 @@ output buffer or a row switch.
      - the block word, plus the CTU header and three SAO words at a CTU's
        first block
    * - edge loop
-     - 9 cycles
-     - one window load, 4 luma segments and 4 chroma segments
+     - 12 cycles
+     - one window load, 8 segments selected in cycles 1 to 8 and written back
+       in cycles 4 to 11
    * - SAO
      - 16 cycles
      - ``ceil(96 / SAO_LANES)`` cycles, table below
