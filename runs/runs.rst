@@ -49,3 +49,13 @@ that involves a macro is an estimate.
      - not routed
      - 941,449 (55.1% utilization)
      - r03-restructured-loop.rst
+   * - r04
+     - restructured loop, two stages
+     - detailed placement
+     - -0.361
+     - -29.9
+     - 0.326 (ss), 0.063 (ff)
+     - not routed
+     - not routed
+     - 939,193 (47.9% utilization)
+     - r04-larger-outline.rst
