@@ -385,6 +385,27 @@ Every flop is a scan flop, on eight chains. Clock gates are
 ``scan_en``. The scan ports stand in the RTL with their outputs tied low until
 the chains are stitched.
 
+The flow swaps every flop for its scan twin at the floorplan and stitches the
+chains after global placement, by location along a serpentine of 50 um bands.
+Chain 7 holds the ``cfg_clk`` flops and chains 0 to 6 share the ``clk`` flops in
+lengths that differ by one at most. Each chain starts with its reset
+synchroniser flops, so no chain ends on a synchroniser's first stage. Once a
+chain drives its ``scan_out`` pin, the tie cell that held the pin low is
+removed. In shift, ``test_mode`` is 1, ``scan_en`` is 1 and both reset pins are
+held high, and both clocks run at 20 MHz.
+
+Two simulations of our own cover what sign-off does not. ``make scan-sim``
+writes the netlist of a placed or routed database, traces every chain from
+``scan_in`` through SCD and Q to its own ``scan_out``, and shifts a distinct
+pattern through all eight chains at once. It fails on a broken chain, a chain
+of the wrong length, crossed chain ends, a flop on no chain, and any flop that
+does not hold its expected bit after the shift. ``make xprop`` runs the RTL in
+Icarus from unknown inputs, through both resets at their minimum length, idle
+cycles and a few register accesses, and fails if a handshake, ``irq``,
+``sched_stream`` or an AXI response is X or Z in any cycle after reset. Each has
+a self-test that corrupts a copy of its input and must see it fail
+(``make scan-sim-selftest``, ``make xprop-selftest``).
+
 Units
 -----
 

@@ -131,4 +131,35 @@ proc stitch_scan_chains {chains band} {
         puts "scan: chain $chain, [llength $flops] flops, ends on [[lindex $flops end] getName]"
         incr chain
     }
+    remove_unloaded_ties
+}
+
+# The RTL ties the scan outputs low until stitching. Once a chain drives its output, the
+# tie cell and its buffer drive nothing, but a netlist written from the database would
+# still drive the old net of the port's name from them, so they are removed.
+proc remove_unloaded_ties {} {
+    set block [ord::get_db_block]
+    set removed 0
+    set found 1
+    while {$found} {
+        set found 0
+        foreach inst [$block getInsts] {
+            if {![regexp {__(conb|buf)_} [[$inst getMaster] getName]]} continue
+            set loaded 0
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+                set net [$iterm getNet]
+                if {[llength [$net getBTerms]] || [llength [$net getITerms]] > 1} { set loaded 1 }
+            }
+            if {$loaded} continue
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$iterm isOutputSignal]} { odb::dbNet_destroy $net }
+            }
+            odb::dbInst_destroy $inst
+            incr removed
+            set found 1
+        }
+    }
+    puts "scan: removed $removed tie cells and buffers that drove nothing"
 }
