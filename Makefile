@@ -34,23 +34,34 @@ mutants: cases-big
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants
 
 coverage: cases-big
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage --out build/signoff/coverage
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/coverage
 
-signoff:
+# the whole sign-off: the layout to GDS, the command, and the project's own checks
+signoff: cases-big gds
 	$(SIGNOFF) run $(CONFIG)
+	$(MAKE) scan-sim SCAN_ODB=$(BUILD_DIR)/final.odb
+	$(MAKE) xprop
+	$(MAKE) clock-report
+	$(MAKE) check-floorplan
+	$(MAKE) trace-match
 
-# CI: model tests, the bench with mutants, the flow through global placement with the
-# early sign-off and the floorplan check, and the self-tests of the project's own checks
+# CI: model tests, the bench with mutants and coverage, the flow through global placement
+# with the early sign-off and the floorplan check, and the self-tests of the project's own checks
 ci-function: model-test cases-big
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/ci-function
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
 
 ci: ci-function
+	$(MAKE) xprop
+	$(MAKE) xprop-selftest
 	$(MAKE) ci-place
+	$(MAKE) scan-sim SCAN_ODB=$(BUILD_DIR)/global.odb
 	$(MAKE) check-floorplan-selftest
 	$(MAKE) trace-selftest
 
 -include flow/flow.mk
 -include tests/trace/trace.mk
+-include tests/scan/scan.mk
+-include tests/xprop/xprop.mk
 
 # layout picture of the placed (or a named) database
 PICTURE_ODB ?= $(BUILD_DIR)/place.odb

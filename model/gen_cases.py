@@ -264,6 +264,11 @@ def case_list():
         trunc.append(StreamSpec(s, base, 2, [
             PictureSpec(64, h, cb, cr), PictureSpec(64, h, cb, cr)],
             truncations=True))
+    # Streams 2 and 3 have fixed offsets, so the later cases keep their draws.
+    for s, base, h, cb, cr in [(2, 4, 96, 7, -5), (3, 6, 128, -11, 9)]:
+        trunc.append(StreamSpec(s, base, 2, [
+            PictureSpec(64, h, cb, cr), PictureSpec(64, h, cb, cr)],
+            truncations=True))
     cases.append(CaseSpec("trunc", trunc))
 
     cb, cr = offsets(rng)

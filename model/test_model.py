@@ -408,6 +408,22 @@ def test_coverage_check_reports_missing_paths():
     assert gen_cases.missing_paths(stats) == []
 
 
+def test_trunc_case_cuts_every_stream():
+    case = next(c for c in gen_cases.case_list() if c.name == "trunc")
+    assert [stream.number for stream in case.streams] == [0, 1, 2, 3]
+    columns = set()
+    for stream in case.streams:
+        assert stream.truncations
+        own = set(range(stream.base, stream.base + stream.width))
+        assert not own & columns
+        columns |= own
+        first = stream.pictures[0]
+        assert first.width <= 32 * stream.width
+        assert -(-first.height // 32) >= 3
+        assert all(-12 <= offset <= 12
+                   for offset in (first.cb_qp_offset, first.cr_qp_offset))
+
+
 def read_hex(path, digits):
     lines = path.read_text().split()
     assert lines[-1] == "f" * digits

@@ -342,6 +342,8 @@ module dbf_tb;
   bit stall_mode = 1'b0;
   bit grant_mode = 1'b0;
   bit corrupt_tags = 1'b0;
+  int corrupt_beat [4] = '{-1, -1, -1, -1};
+  int corrupt_word [4] = '{-1, -1, -1, -1};
   int stall_left = 0;
   longint flush_stall_at = -1;
 
@@ -689,7 +691,7 @@ module dbf_tb;
       end else begin
         line = rec_mem[s * BEAT_DEPTH + rec_ptr[s]];
         tag = line[88:64];
-        if (corrupt_tags && rec_ptr[s] % 389 == 200 && !tag[24]) begin
+        if ((corrupt_tags && rec_ptr[s] % 389 == 200 && !tag[24]) || rec_ptr[s] == corrupt_beat[s]) begin
           tag[2] = ~tag[2];
           corrupted_beats++;
         end
@@ -715,7 +717,7 @@ module dbf_tb;
       end else begin
         word = par_mem[s * WORD_DEPTH + par_ptr[s]];
         tag = word[38:32];
-        if (corrupt_tags && par_ptr[s] % 97 == 50 && tag[6:5] == 2'b00) begin
+        if ((corrupt_tags && par_ptr[s] % 97 == 50 && tag[6:5] == 2'b00) || par_ptr[s] == corrupt_word[s]) begin
           tag[2] = ~tag[2];
           corrupted_words++;
         end
@@ -1010,6 +1012,70 @@ module dbf_tb;
     ok = 1'b1;
   endtask
 
+  // A write with its address and data on their own cycles: the first
+  // channel alone, then the other one `delay` cycles after the first was taken.
+  task automatic axi_write_apart(input logic [11:0] addr, input logic [31:0] data,
+                                 input bit data_first, input int delay, output bit ok);
+    bit data_channel;
+    bit taken;
+    ok = 1'b0;
+    axi_bready <= 1'b1;
+    for (int channel = 0; channel < 2; channel++) begin
+      data_channel = (channel == 0) == data_first;
+      if (channel == 1)
+        repeat (delay) begin
+          @(cfg_edge);
+          if (seen.bvalid)
+            protocol_fail("bvalid before the write address and data were taken");
+        end
+      if (data_channel) begin
+        axi_wvalid <= 1'b1;
+        axi_wdata <= data;
+        axi_wstrb <= 4'hf;
+      end else begin
+        axi_awvalid <= 1'b1;
+        axi_awaddr <= addr;
+      end
+      taken = 1'b0;
+      for (int tries = 0; tries < 32 && !taken; tries++) begin
+        @(cfg_edge);
+        if (!cfg_rst_n) begin
+          axi_awvalid <= 1'b0;
+          axi_wvalid <= 1'b0;
+          axi_bready <= 1'b0;
+          return;
+        end
+        if (seen.bvalid)
+          protocol_fail("bvalid before the write address and data were taken");
+        taken = data_channel ? seen.wready : seen.awready;
+      end
+      axi_awvalid <= 1'b0;
+      axi_wvalid <= 1'b0;
+      if (!taken) begin
+        if (data_channel)
+          fail($sformatf("write of %h: the data was not taken", addr));
+        else
+          fail($sformatf("write of %h: the address was not taken", addr));
+        axi_bready <= 1'b0;
+        return;
+      end
+    end
+    write_cycle = cfg_cycle;
+    taken = 1'b0;
+    for (int tries = 0; tries < 32 && !taken; tries++) begin
+      @(cfg_edge);
+      taken = seen.bvalid;
+    end
+    axi_bready <= 1'b0;
+    if (!taken) begin
+      fail($sformatf("write of %h with address and data apart got no response", addr));
+      return;
+    end
+    if (seen.bresp != 2'b00)
+      fail($sformatf("write of %h answered %0d", addr, seen.bresp));
+    ok = 1'b1;
+  endtask
+
   task automatic write_reg(input logic [11:0] addr, input logic [31:0] data);
     bit ok;
     axi_write(addr, data, 4'hf, ok);
@@ -1114,8 +1180,16 @@ module dbf_tb;
 
   task automatic core_reset_pulse();
     @(cfg_edge);
+    core_reset_here();
+  endtask
+
+  // Asserted just after the current clk edge, released at the first cfg_clk
+  // edge that is at least four clk cycles later.
+  task automatic core_reset_here();
     rst_n <= 1'b0;
     repeat (4)
+      @(clk_edge);
+    if (!cfg_clk)
       @(clk_edge);
     rst_n <= 1'b1;
     // every port in the first cycle after the reset
@@ -1217,6 +1291,14 @@ module dbf_tb;
     repeat ($urandom_range(50, 300))
       @(clk_edge);
     core_reset_pulse();
+
+    // in the cycle after a parameter word was taken, then after a sample beat
+    while (!(par_valid && par_ready))
+      @(clk_edge);
+    core_reset_here();
+    while (!(rec_valid && rec_ready))
+      @(clk_edge);
+    core_reset_here();
 
     // at a row switch
     begin
@@ -1345,6 +1427,19 @@ module dbf_tb;
     order_check = 1'b0;
     write_reg(REG_IRQ_ENABLE, 32'hfff);
 
+    // bad tags in the first rows after reset
+    // The block holds each of these rows until it has seen a picture start,
+    // and must go on checking the tags of the row once it keeps it. Streams 0
+    // and 2 get a bad sample tag only, streams 1 and 3 a bad parameter tag.
+    corrupt_beat = '{5, -1, 5, -1};
+    corrupt_word = '{-1, 2, -1, 2};
+    start_case("narrow", 1'b1);
+    wait_done();
+    corrupt_beat = '{-1, -1, -1, -1};
+    corrupt_word = '{-1, -1, -1, -1};
+    expect_reg(REG_IRQ_STATUS, 32'h0000_0f00, 32'h0000_0f00);
+    write_reg(REG_IRQ_STATUS, 32'hffff_ffff);
+
     // geometry written mid-picture, bad tags, configuration errors
     corrupt_tags = 1'b1;
     start_case("geom", 1'b0);
@@ -1381,34 +1476,45 @@ module dbf_tb;
     expect_reg(REG_IRQ_STATUS, 32'h0000_0100, 32'h0000_0100);
     write_reg(REG_IRQ_STATUS, 32'hffff_ffff);
 
-    // flush request after two rows of stream 0
+    // flush requests after two rows of stream 0 and one row of stream 2
     limit_rows[0] = 2;
+    limit_rows[2] = 1;
     start_case("trunc", 1'b1);
-    while (!(rec_row[0] == 2 && drained(0)))
+    while (!(rec_row[0] == 2 && drained(0) && rec_row[2] == 1 && drained(2)))
       @(clk_edge);
     repeat (50)
       @(cfg_edge);
-    write_reg(REG_SCTRL, 32'h5);
-    @(clk_edge);
-    skip_after[0] = cycle;
-    skip_pending[0] = 1'b1;
+    expect_reg(REG_STATUS, 32'h0000_0005, 32'h0000_0005);
+    for (int s = 0; s < 4; s += 2) begin
+      write_reg(REG_SCTRL + 12'(32 * s), 32'h5);
+      @(clk_edge);
+      skip_after[s] = cycle;
+      skip_pending[s] = 1'b1;
+    end
     wait_done();
     expect_reg(REG_SCTRL, 32'h4, 32'h0);
+    expect_reg(REG_SCTRL + 12'h40, 32'h4, 32'h0);
+    expect_reg(REG_STATUS, 32'h0000_0f0f, 32'h0);
 
-    // disable after one row of stream 1
+    // disables after one row of stream 1 and two rows of stream 3
     limit_rows[1] = 1;
+    limit_rows[3] = 2;
     start_case("trunc", 1'b1);
-    while (!(rec_row[1] == 1 && drained(1)))
+    while (!(rec_row[1] == 1 && drained(1) && rec_row[3] == 2 && drained(3)))
       @(clk_edge);
     repeat (30)
       @(cfg_edge);
-    write_reg(REG_SCTRL + 12'h20, 32'h0);
-    @(clk_edge);
-    skip_after[1] = cycle;
-    skip_pending[1] = 1'b1;
+    expect_reg(REG_STATUS, 32'h0000_000a, 32'h0000_000a);
+    for (int s = 1; s < 4; s += 2) begin
+      write_reg(REG_SCTRL + 12'(32 * s), 32'h0);
+      @(clk_edge);
+      skip_after[s] = cycle;
+      skip_pending[s] = 1'b1;
+    end
     wait_done();
-    if (truncations != 2)
-      fail($sformatf("%0d pictures cut, expected 2", truncations));
+    expect_reg(REG_STATUS, 32'h0000_0f0f, 32'h0);
+    if (truncations != 4)
+      fail($sformatf("%0d pictures cut, expected 4", truncations));
   endtask
 
   longint clear_cycle = 0;
@@ -1492,6 +1598,18 @@ module dbf_tb;
     write_reg(REG_SPIC + 12'h40, 32'h0);
     axi_write(REG_SPIC + 12'h40, 32'h0101_0101, 4'b0100, ok);
     expect_reg(REG_SPIC + 12'h40, 32'hffff_ffff, 32'h0001_0000);
+
+    // address and data on their own cycles, either one first
+    for (int delay = 0; delay < 3; delay++)
+      for (int order = 0; order < 2; order++) begin
+        value = 32'h0000_0300 + 32'(delay) + 32'(order << 8);
+        axi_write_apart(REG_SCHROMA + 12'h40, value, order == 0, delay, ok);
+        if (!ok && order == 0)
+          fail($sformatf("write with the data first, %0d cycles apart, did not complete", delay));
+        if (!ok && order == 1)
+          fail($sformatf("write with the address first, %0d cycles apart, did not complete", delay));
+        expect_reg(REG_SCHROMA + 12'h40, 32'hffff_ffff, value & 32'h1f1f);
+      end
 
     // unused addresses
     begin
