@@ -377,6 +377,16 @@ copy that also asserts on a clock edge. That copy resets every flop that the
 other domain reads. In test mode the synchronisers are bypassed, and the resets
 come from the pins.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``4df1a7a``. From then on an RTL change needs a
+reason from a report, a review or a failing test, given in its commit. The
+frozen RTL's output trace is the reference of ``make trace-match``, so any
+later restructuring of the loop must reproduce it cycle for cycle. The
+live-view priority is built as an ECO on the frozen design and does not
+change the frozen RTL.
+
 Test
 ----
 
@@ -981,12 +991,17 @@ macros.
    * - die, the core with a 10 um margin
      - 2,389 x 1,501 um, or 3.586 mm2
 
-The standard-cell area is an estimate of about 36,000 cells at an average of
-13.9 um2 (a scan flop is 26.3 um2, a two-input NAND 3.8 um2). At RTL freeze
-it is replaced by the measured area. The floorplan then takes the cell area of
-the scan netlist, grows it by 10% for what repair and the clock tree still
-add, adds the taps, and derives the outline again. Each 0.01 mm2 of cells adds
-0.021 mm2 to the core.
+The standard-cell area above is the plan's estimate of about 36,000 cells at
+an average of 13.9 um2 (a scan flop is 26.3 um2, a two-input NAND 3.8 um2). The
+floorplan takes the cell area of the scan netlist instead, grows it for what
+repair and the clock tree still add, adds the taps, and derives the outline.
+Each 0.01 mm2 of cells adds 0.021 mm2 to the core.
+
+At RTL freeze the scan netlist has 732,556 um2 of cells (84,560 cells after
+synthesis, 15,067 of them flops). Run r03 ended at 55.1% with a growth of 10%,
+so the growth is now 26% (1.10 x 55.1 / 48 = 1.26). That gives a core of
+2,671.2 x 1,670.1 um (1.60:1) and a die of 2,691.5 x 1,691.8 um, on which the
+floorplan of run r05 is built.
 
 The macros cover 70% of the core. Note that sign-off reports utilization as
 cells, taps and macros over the core, which reads 84.6% for this outline.
