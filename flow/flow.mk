@@ -12,7 +12,8 @@ RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DE
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/report.tcl scripts/utilization.tcl
 SETTINGS := THREADS=$(THREADS) DESIGN_JSON=$(DESIGN_JSON) PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME)
 
-.PHONY: views synth floorplan pdn global place ci-place check-floorplan check-floorplan-selftest
+.PHONY: views synth floorplan pdn global place cts groute route gds handoff clock-report \
+    ci-place check-floorplan check-floorplan-selftest
 
 views:
 	@mkdir -p $(BUILD_DIR)
@@ -43,6 +44,49 @@ place: global
 	@$(STAGE) $(BUILD_DIR)/place.odb flow/place.tcl $(FLOW_COMMON) constraints/func.sdc \
 	    $(BUILD_DIR)/global.odb -- "$(SETTINGS)" -- \
 	    $(OPENROAD) -log $(BUILD_DIR)/place.log flow/place.tcl
+
+cts: place
+	@$(STAGE) $(BUILD_DIR)/cts.odb flow/cts.tcl scripts/clock_report.tcl $(FLOW_COMMON) constraints/func.sdc \
+	    $(BUILD_DIR)/place.odb -- "$(SETTINGS)" -- \
+	    $(OPENROAD) -log $(BUILD_DIR)/cts.log flow/cts.tcl
+
+groute: cts
+	@$(STAGE) $(BUILD_DIR)/groute.odb flow/groute.tcl $(FLOW_COMMON) constraints/func.sdc \
+	    $(BUILD_DIR)/cts.odb -- "$(SETTINGS)" -- \
+	    $(OPENROAD) -log $(BUILD_DIR)/groute.log flow/groute.tcl
+
+route: groute
+	@$(STAGE) $(BUILD_DIR)/final.odb flow/droute.tcl $(FLOW_COMMON) constraints/func.sdc \
+	    $(BUILD_DIR)/groute.odb -- "$(SETTINGS)" -- \
+	    $(OPENROAD) -log $(BUILD_DIR)/droute.log flow/droute.tcl
+
+KIT_REF ?= $(PDK_ROOT)/sky130A/libs.ref
+SRAM_MASTERS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+STREAM_ARGS = --map $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map \
+	--lef $(KIT_REF)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
+	--lef $(KIT_REF)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
+	$(foreach master,$(SRAM_MASTERS),--lef $(BUILD_DIR)/views/$(master).lef) \
+	--layout $(KIT_REF)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+	$(foreach master,$(SRAM_MASTERS),--layout $(KIT_REF)/sky130_sram_macros/gds/$(master).gds)
+
+gds: route
+	@$(STAGE) $(BUILD_DIR)/final.gds scripts/stream_gds.py $(BUILD_DIR)/final.odb -- "$(SETTINGS)" -- \
+	    $(PYTHON_EXE) scripts/stream_gds.py $(BUILD_DIR)/final.def $(BUILD_DIR)/final.gds dbf_top $(STREAM_ARGS)
+
+# insertion delay and skew of both clocks at every corner, on the routed database
+clock-report: route
+	for corner in ss tt ff; do \
+	    CORNER=$$corner ODB=$(BUILD_DIR)/final.odb $(OPENROAD) scripts/clock_report.tcl || exit 1; \
+	done
+
+# hand-off views: GDS, abstract LEF, netlist, and SPEF, Liberty and SDC for each corner,
+# one session a corner
+handoff: gds
+	mkdir -p $(BUILD_DIR)/handoff
+	cp $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.v $(BUILD_DIR)/handoff/
+	for corner in ss tt ff; do \
+	    CORNER=$$corner $(OPENROAD) -log $(BUILD_DIR)/handoff/$$corner.log flow/handoff.tcl || exit 1; \
+	done
 
 # CI: the flow through global placement, the early sign-off and the floorplan check
 ci-place: global

@@ -1,10 +1,15 @@
 include = "signoff/dbf.limits.toml"
 design = "design.json"
+patience = 3
+
+# The flow's build folder; a working run elsewhere names its own with -D build=...
+[vars]
+build = "build/dbf"
 
 [files]
-synth = "build/dbf/synth.v"
-odb = "build/dbf/final.odb"
-gds = "build/dbf/final.gds"
+synth = "$build/synth.v"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
 
 # modes
 [[mode]]
@@ -19,11 +24,11 @@ sdc = ["constraints/shift.sdc"]
 # The flow's LEF copies give each input pin a gate area for the antenna check.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "build/dbf/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef = "$build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lef = "build/dbf/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lef = "$build/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[timing.macro_pin]]
 name = ["*/addr0*", "*/addr1*", "*/wmask0*"]
