@@ -59,3 +59,13 @@ that involves a macro is an estimate.
      - not routed
      - 939,193 (47.9% utilization)
      - r04-larger-outline.rst
+   * - r05
+     - frozen RTL, four-stage loop
+     - global routing (overflow)
+     - -0.167 (after the tree; -0.053 placed)
+     - -0.397
+     - 0.102 (ss), -0.010 (ff)
+     - 365,662 segments (98.2% of capacity)
+     - not routed
+     - 1,036,836 (52.0% utilization)
+     - r05-four-stage-loop.rst

@@ -1,0 +1,57 @@
+# Global routing, antenna repair and repair on routed parasitics
+
+source flow/setup.tcl
+set ::clock_tree_built 1
+load_stage cts
+set_placement_padding -masters $tie_cell -left 1 -right 1
+
+# Capacity held back per layer, most on met1 and met2, where the cell pins and rails
+# already take tracks.
+foreach {layer adjustment} {met1 0.30 met2 0.25 met3 0.10 met4 0.10 met5 0.10} {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Clock nets route at the default width and spacing. The tree's wider rule costs tracks
+# that this floorplan does not have, and the router drops it net by net anyway, each time
+# rerouting from the start.
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
+}
+
+# The routing demand of this floorplan exceeds its capacity (run r05: 398,000 overflowing
+# track segments before rip-up), so the stage keeps the congested routes, writes the
+# overflow into its log and lets detailed routing show the damage. Timing-driven
+# rerouting is off, because each of its passes stalled for over ten minutes there.
+global_route -congestion_iterations 10 -allow_congestion -critical_nets_percentage 0 \
+    -congestion_report_file $build_dir/groute_congestion.rpt -verbose
+
+# repair on routed parasitics
+# Nets that repair and legalization change are routed again at the end.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 20
+repair_timing -hold -hold_margin 0.02
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/groute_congestion_repair.rpt
+
+# antennas
+# The SRAM inputs carry the gate area of their run-time LEF, so their nets are repaired too.
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+check_antennas -report_file $build_dir/groute_antennas.rpt
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_checks -path_delay max -corner slow -format full_clock_expanded -fields {slew cap fanout} \
+    -digits 3 > $build_dir/groute.paths
+save_stage groute
+
+# routed-parasitics figures beside the stage report's placement estimate
+estimate_parasitics -global_routing
+set report [open $build_dir/groute.rpt a]
+foreach corner {slow fast} {
+    puts $report [format "%-28s %10.3f ns" "routed setup wns ($corner)" [sta::worst_slack -max -corner $corner]]
+    puts $report [format "%-28s %10.3f ns" "routed setup tns ($corner)" [sta::total_negative_slack -max -corner $corner]]
+    puts $report [format "%-28s %10.3f ns" "routed hold worst ($corner)" [sta::worst_slack -min -corner $corner]]
+}
+close $report
