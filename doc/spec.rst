@@ -371,6 +371,20 @@ period of ``clk``. The constraints take the rising edges of ``cfg_clk`` and
 hold uncertainty of 50 ps of each other at every corner. Core events that set interrupt status bits are stretched to
 two ``clk`` cycles, so exactly one ``cfg_clk`` edge samples each.
 
+Each clock has its own tree from its pin. The ``clk`` tree reaches the
+registers, the 24 clock gates and the nine SRAM clock pins (port 0 only, since
+port 1 is tied off), and the tree builder balances the SRAMs against the
+registers. It balances the subtrees behind the clock gates only roughly, so
+the flow then delays each gate whose registers arrive early on average with a
+chain of small clock buffers at its clock input, until their mean arrival at
+ss is within 0.1 ns of that of the registers that no gate drives. Because
+``cfg_clk`` and ``clk`` are aligned at the pins and every crossing is timed in
+one ``clk`` period, the smaller ``cfg_clk`` tree is then delayed at its root
+until its mean arrival matches that of ``clk``. In run r05 this left both
+trees at a mean insertion delay of 7.0 ns at ss and 2.75 ns at ff, with the
+SRAMs within 0.03 ns of the registers' mean and 2.0 ns of skew inside the
+``clk`` tree at ss.
+
 Each domain has a reset synchroniser of two flops, which gives a reset that
 asserts at once and releases on the second clock edge. A second output gives a
 copy that also asserts on a clock edge. That copy resets every flop that the
