@@ -69,3 +69,13 @@ that involves a macro is an estimate.
      - not routed
      - 1,036,836 (52.0% utilization)
      - r05-four-stage-loop.rst
+   * - r06
+     - frozen RTL, gaps of 250 um
+     - global placement, pattern route
+     - 
+     - 
+     - 
+     - 758,842 segments (before rip-up; r05 379,899)
+     - not routed
+     - 
+     - r06-wide-gaps.rst
