@@ -25,6 +25,7 @@ with the flow as committed here, in the runs named.
 | clocks | trees from clk and cfg_clk, SRAMs balanced to the registers | mean insertion 7.02 ns (clk) and 6.99 ns (cfg_clk) at ss, skew 1.99 ns; SRAMs at 7.05 ns | runs/r05 |
 | static IR | 3% per rail, SRAMs at 4 mW | not run (no routed layout) | |
 | layers | signals on met1 to met5, grid on met4 and met5 | grid on met1, met4 and met5; global routing on met1 to met5 overflows | runs/r05 |
+| scan | full scan, eight chains | 15,067 flops on seven clk chains of 2,111 or 2,112 and one cfg_clk chain of 287; `make scan-sim` passes on the placed database | CI |
 | coverage | 90% of lines and branches | 100% and 100% | CI |
 | mutants | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 | CI |
 
@@ -90,7 +91,8 @@ Open, with figures in `signoff/pending` and the run records:
 - Routing. Global routing of run r05 needs 90.7% of the track capacity of the
   floorplan (11.4 m of wire, 398,313 overflowing segments before rip-up), so
   detailed routing, the GDS of a clean layout, the whole sign-off run, IR drop,
-  DRC and LVS are not done. The floorplan must give more routing room or the
+  DRC and LVS are not done, and the detailed routing and hand-off view stages
+  have never run to the end. The floorplan must give more routing room or the
   placement less wire; which of the two is the cheaper fix is not known yet.
 - Utilization is 52.0% after the clock tree against 48%, because the tree and
   5,637 hold buffers (mostly on scan paths) add 7 points after placement.
