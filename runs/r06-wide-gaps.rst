@@ -9,6 +9,8 @@ took the RTL and flow of r05 with the gap between macros of a row raised from
 and routed globally without rip-up, like r05's placed database, for a fair
 comparison. Placement repair and the clock tree were not run.
 
+.. image:: r06-wide-gaps.png
+
 .. list-table::
    :header-rows: 1
 

@@ -10,8 +10,8 @@ SRAM macros, an AXI4-Lite register file on a 40 MHz configuration clock, and ful
 ![the frozen RTL after the clock tree, run r05](runs/r05-four-stage-loop.png)
 
 The design is **not signed off**, and it is not routed: global routing of run
-r05 overflows. The figures below come from the frozen RTL of commit `4df1a7a`
-with the flow as committed here, in the runs named.
+r05 overflows. The figures below come from the frozen RTL of commit `4df1a7a` with the flow
+of commit `d358977` (run r05), and from CI at commit `34502e8`.
 
 | target | specification | measured | source |
 |---|---|---|---|
