@@ -25,7 +25,7 @@ foreach lib [[ord::get_db] getLibs] {
 set row_height [expr {[$row_site getHeight] / double($dbu)}]
 set site_width [expr {[$row_site getWidth] / double($dbu)}]
 set tap_density [expr {[$tap_master getWidth] / double($dbu) / (2.0 * $tap_distance)}]
-lassign [core_outline $block $target_utilization $aspect_ratio $growth $tap_density $row_height $site_width] \
+lassign [core_outline $block $outline_utilization $aspect_ratio $growth $tap_density $row_height $site_width] \
     core_width core_height
 set core_x [expr {round($core_margin / $site_width) * $site_width}]
 set core_y [expr {round($core_margin / $row_height) * $row_height}]

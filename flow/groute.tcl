@@ -22,8 +22,15 @@ foreach net [[ord::get_db_block] getNets] {
 # track segments before rip-up), so the stage keeps the congested routes, writes the
 # overflow into its log and lets detailed routing show the damage. Timing-driven
 # rerouting is off, because each of its passes stalled for over ten minutes there.
-global_route -congestion_iterations 10 -allow_congestion -critical_nets_percentage 0 \
-    -congestion_report_file $build_dir/groute_congestion.rpt -verbose
+# The router's rip-up passes can stop with GRT-0229 (an edge's usage wraps to 65535) on
+# this floorplan, seen on two of seven placements, so the stage then keeps the
+# pattern route of a second call.
+if {[catch {global_route -congestion_iterations 10 -allow_congestion -critical_nets_percentage 0 \
+        -congestion_report_file $build_dir/groute_congestion.rpt -verbose} message]} {
+    puts "groute: rip-up stopped ($message), routing again without it"
+    global_route -congestion_iterations 0 -allow_congestion -critical_nets_percentage 0 \
+        -congestion_report_file $build_dir/groute_congestion.rpt -verbose
+}
 
 # repair on routed parasitics
 # Nets that repair and legalization change are routed again at the end.

@@ -1,9 +1,10 @@
 # Pin placement
 #
-# Each interface is placed as one group in bus order, centred on the channel that its
-# logic reaches: samples on the luma channel (west), parameters and the stream grant on
-# the upper channel (west), the output on the luma channel (east), the AXI slave with the
-# clocks and resets on the middle of the north edge, and the scan pins on the south edge.
+# Each interface is placed as one group in bus order, centred where its logic sits:
+# samples on the luma channel (west), parameters and the stream grant higher up the west
+# strip, the output on the luma channel (east), the AXI slave with the clocks and resets
+# on the north edge above the west strip and the room west of the parameter RAM, and the
+# scan pins on the south edge.
 
 proc ports_matching {patterns} {
     global placed_ports
@@ -58,11 +59,12 @@ array unset placed_ports
 set luma_channel [expr {([box_um [lindex $banks 4] yMax] + [box_um [lindex $banks 1] yMin]) / 2}]
 set upper_channel [expr {([box_um [lindex $banks 1] yMax] + [box_um [lindex $banks 7] yMin]) / 2}]
 set middle [expr {$die_width / 2}]
+set north_west [expr {$core_x0 + ($west_strip + $bank_width - $ram_width) / 2}]
 
 place_group west $upper_channel {par_* sched_*}
 place_group west $luma_channel {rec_*}
 place_group east $luma_channel {out_*}
-place_group north $middle {axi_aw* axi_w* axi_b* clk cfg_clk rst_n cfg_rst_n axi_ar* axi_r* irq}
+place_group north $north_west {axi_aw* axi_w* axi_b* clk cfg_clk rst_n cfg_rst_n axi_ar* axi_r* irq}
 place_group south $middle {scan_en test_mode scan_in* scan_out*}
 
 set unplaced {}

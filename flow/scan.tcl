@@ -65,9 +65,13 @@ proc scan_clock_root {inst} {
     return ""
 }
 
-# Chains by location: the cfg_clk flops form the last chain, and the core_clk flops are
-# cut into the others in equal lengths along a serpentine of rows. Synchroniser flops
-# start their chain, so no chain ends on a synchroniser's first stage.
+# Chains by clock leaf and location: the cfg_clk flops form the last chain, and the
+# core_clk flops are cut into the others in equal lengths. The flops behind each clock
+# gate follow each other along a serpentine of rows, so that shift paths run between
+# flops of one subtree. Stitched by location alone, a chain stepped between subtrees
+# whose insertion delays differ by up to a nanosecond at ss, and hold repair added over
+# 5,600 buffers on those paths (run r05). Synchroniser flops start their chain, so no
+# chain ends on a synchroniser's first stage.
 proc stitch_scan_chains {chains band} {
     global sync_names
     set block [ord::get_db_block]
@@ -90,10 +94,11 @@ proc stitch_scan_chains {chains band} {
             lassign [$inst getLocation] x y
             set row [expr {int($y / ($band * $dbu))}]
             set along [expr {$row % 2 ? -$x : $x}]
-            lappend keyed [list $inst $row $along]
+            lappend keyed [list $inst $row $along [[[$inst findITerm CLK] getNet] getName]]
         }
         set keyed [lsort -integer -index 2 $keyed]
         set keyed [lsort -integer -index 1 $keyed]
+        set keyed [lsort -dictionary -index 3 $keyed]
         lappend ordered [lmap entry $keyed {lindex $entry 0}]
     }
     lassign $ordered core cfg

@@ -34,6 +34,11 @@ set synth_load_ff 20
 # outside the macros. The scan netlist is scaled by the growth that repair and the tree
 # still add, so that the finished layout lands on the target.
 set target_utilization 0.48
+
+# The outline is sized for a lower utilization than the target. At 48% no arrangement
+# routed (runs r05 to r07), so the target stays listed as missed and the layout is
+# built on an outline that global routing fits.
+set outline_utilization [expr {[info exists ::env(OUTLINE_UTILIZATION)] ? $::env(OUTLINE_UTILIZATION) : 0.34}]
 set aspect_ratio 1.6
 set growth 1.26
 set core_margin 10.0
@@ -43,13 +48,14 @@ set chroma_bank_names *chroma_bank*
 set macro_halo 4.0
 set macro_gap 60.0
 set port_strip_share {0.55 0.45}
-set channel_share {0.10 0.45 0.30 0.15}
+set channel_share {0.05 0.72 0.15 0.08}
 set sram_grid 6.9
 set sram_top_offset 0.8
 set eco_region_density 0.30
 set eco_region_size 80.0
 set pin_pitch_tracks 6
 set mouth_density 0.20
+set pin_channel_density 0.20
 
 # scan
 set scan_chains 8
@@ -63,7 +69,7 @@ set met4_pitch 54.28
 set met5_pitch 27.2
 
 # placement
-set place_density 0.62
+set place_density 0.52
 set setup_margin 0.0
 set signal_layers {met1 met5}
 set clock_layers {met3 met5}
