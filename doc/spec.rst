@@ -1014,8 +1014,15 @@ Each 0.01 mm2 of cells adds 0.021 mm2 to the core.
 At RTL freeze the scan netlist has 732,556 um2 of cells (84,560 cells after
 synthesis, 15,067 of them flops). Run r03 ended at 55.1% with a growth of 10%,
 so the growth is now 26% (1.10 x 55.1 / 48 = 1.26). That gives a core of
-2,671.2 x 1,670.1 um (1.60:1) and a die of 2,691.5 x 1,691.8 um, on which the
-floorplan of run r05 is built.
+2,671.2 x 1,670.1 um (1.60:1) and a die of 2,691.5 x 1,691.8 um.
+
+That outline does not route. Global routing overflowed on it with three rows of
+banks (run r05), with wider gaps between the bank columns (run r06) and with
+one logic region between the rows (run r07), and a netlist of 26% fewer cells
+did no better. The layout is therefore built on an outline sized for 36%, a
+core of 2,871.8 x 1,795.2 um (1.60:1) and a die of 2,892.0 x 1,817.0 um, or
+5.25 mm2 against 4.55 mm2 at 48%. The utilization target of 48% stands, and its
+miss is listed with the figures of the latest run.
 
 The macros cover 70% of the core. Note that sign-off reports utilization as
 cells, taps and macros over the core, which reads 84.6% for this outline.
@@ -1064,17 +1071,46 @@ placement:
      - south gutter 23 um, channels of 51 and 123 um, north strip 35 um
      - two gaps of 60 um in each stack, north strip 71 um, south gutter 40 um
 
-The first arrangement is the one tried first. Its bottom row faces up and its
+The first arrangement is the one built. Its bottom row faces up and its
 middle row down, so the five luma banks and chroma bank 5 put their port-0 pins
-on the 51 um channel between them, where the edge loop sits. The top row faces
-down onto the 123 um upper channel. The parameter RAM stands at the west end of
-the top row against the first gap, so the west strip is 203 um wider beside it. The trial placement may move these splits
-within the same totals.
+on the luma channel between them, where the edge loop sits. The top row faces
+down onto the upper channel. The parameter RAM stands at the west end of the
+top row against the first gap, so the west strip is 203 um wider beside it.
 
-Less the halos, the area outside the macros gives 0.964 mm2 of rows, so the
-estimated cells fill 52% of it on average. That is below the placement density
-of 62% and leaves room for the lower density kept beside ``dbf_sched`` for the
-live-view ECO and at the channel mouths. Pins are placed on every sixth track,
+Run r07 moved the logic into one region. The luma channel takes 72% of the free
+height and joins the west and east strips, and the other channels carry only
+pins and ties. Those channels take cells at 20% density, because logic placed
+there talks to the luma channel across a row of banks, and no vertical layer
+crosses a bank. On the outline for 36% the splits are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - direction
+     - strip or channel
+     - width (um)
+   * - across
+     - west strip, gaps, east strip
+     - 386.4, 60 and 60, 316.1
+   * - down
+     - south pin channel (5%)
+     - 28.8
+   * - down
+     - luma channel (72%)
+     - 390.8
+   * - down
+     - upper pin channel (15%)
+     - 80.3
+   * - down
+     - north pin channel (8%)
+     - 45.8
+
+The AXI slave's pins sit on the north edge above the west strip, where the
+register file is placed, and the scan pins on the south edge.
+
+Global placement spreads the cells to a density of 52%, with lower densities
+beside ``dbf_sched`` for the live-view ECO, at the channel mouths and in the
+pin channels. Pins are placed on every sixth track,
 4.08 um apart on met3 along the west and east edges and 2.76 um apart on met2
 along the north and south edges. The widest group, the 95 ``rec_*`` pins, then
 spans 388 um of the west edge, well within the height of the strip.

@@ -7,7 +7,7 @@ load_stage groute
 # The router stops after a fixed number of passes, so that a congested layout still
 # reaches a database, a GDS and sign-off, which then count what is left.
 detailed_route -output_drc $build_dir/droute_drc.rpt -output_maze $build_dir/droute_maze.log \
-    -drc_report_iter_step 5 -droute_end_iter 6 -verbose 1
+    -drc_report_iter_step 5 -droute_end_iter 4 -verbose 1
 check_antennas -report_file $build_dir/antennas.rpt
 
 # fill

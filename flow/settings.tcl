@@ -37,8 +37,8 @@ set target_utilization 0.48
 
 # The outline is sized for a lower utilization than the target. At 48% no arrangement
 # routed (runs r05 to r07), so the target stays listed as missed and the layout is
-# built on an outline that global routing fits.
-set outline_utilization [expr {[info exists ::env(OUTLINE_UTILIZATION)] ? $::env(OUTLINE_UTILIZATION) : 0.34}]
+# built on an outline with more routing room.
+set outline_utilization [expr {[info exists ::env(OUTLINE_UTILIZATION)] ? $::env(OUTLINE_UTILIZATION) : 0.36}]
 set aspect_ratio 1.6
 set growth 1.26
 set core_margin 10.0

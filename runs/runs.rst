@@ -79,3 +79,13 @@ that involves a macro is an estimate.
      - not routed
      - 
      - r06-wide-gaps.rst
+   * - r07
+     - frozen RTL, one logic region
+     - placement repair (three trials), global route
+     - -1.326 (placed, trial bh)
+     - -56.0
+     - 0.285 (ss)
+     - 196,270 segments at 48% (88.3%), 36,678 at 30% (59.1%)
+     - not routed
+     - 
+     - r07-one-logic-region.rst
