@@ -35,10 +35,16 @@ pdn: floorplan
 	    $(BUILD_DIR)/floorplan.odb -- "$(SETTINGS)" -- \
 	    $(OPENROAD) -log $(BUILD_DIR)/pdn.log flow/pdn.tcl
 
+# Global placement always runs on 4 threads, because its result follows the thread
+# count. The placement of run r07 (trial bu36) was made on 4.
+GLOBAL_THREADS := 4
+GLOBAL_SETTINGS = $(subst THREADS=$(THREADS),THREADS=$(GLOBAL_THREADS),$(SETTINGS))
+
 global: pdn
 	@$(STAGE) $(BUILD_DIR)/global.odb flow/global_place.tcl flow/scan.tcl $(FLOW_COMMON) constraints/func.sdc \
-	    $(BUILD_DIR)/pdn.odb -- "$(SETTINGS)" -- \
-	    $(OPENROAD) -log $(BUILD_DIR)/global.log flow/global_place.tcl
+	    $(BUILD_DIR)/pdn.odb -- "$(GLOBAL_SETTINGS)" -- \
+	    env THREADS=$(GLOBAL_THREADS) openroad -exit -no_init -threads $(GLOBAL_THREADS) \
+	    -log $(BUILD_DIR)/global.log flow/global_place.tcl
 
 place: global
 	@$(STAGE) $(BUILD_DIR)/place.odb flow/place.tcl $(FLOW_COMMON) constraints/func.sdc \
