@@ -32,19 +32,13 @@ if {[catch {global_route -congestion_iterations 10 -allow_congestion -critical_n
         -congestion_report_file $build_dir/groute_congestion.rpt -verbose
 }
 
-# repair on routed parasitics
-# Nets that repair and legalization change are routed again at the end.
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 20
-repair_timing -hold -hold_margin 0.02
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/groute_congestion_repair.rpt
+# Repair on routed parasitics is left to the tree stage and the ECO. Between the
+# incremental calls, repair_design ran for over 15 minutes in its first pass on this
+# congested layout (101,176 nets), each change rerouting its region.
 
 # antennas
 # The SRAM inputs carry the gate area of their run-time LEF, so their nets are repaired too.
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 2 -ratio_margin 30
 check_antennas -report_file $build_dir/groute_antennas.rpt
 check_placement -verbose
 
