@@ -37,8 +37,8 @@ if {[catch {global_route -congestion_iterations 10 -allow_congestion -critical_n
 # congested layout (101,176 nets), each change rerouting its region.
 
 # antennas
-# The SRAM inputs carry the gate area of their run-time LEF, so their nets are repaired too.
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 2 -ratio_margin 30
+# Antenna repair is left to the ECO. On this layout it inserted 12,178 diodes and its
+# incremental route of the 26,187 nets they touched had not ended after 18 minutes.
 check_antennas -report_file $build_dir/groute_antennas.rpt
 check_placement -verbose
 
