@@ -4,6 +4,7 @@
 """
 
 import argparse
+import os
 import sys
 
 import klayout.db as db
@@ -21,7 +22,9 @@ def main():
 
     options = db.LoadLayoutOptions()
     config = options.lefdef_config
-    config.lef_files = args.lef
+    # KLayout reads relative LEF paths from the DEF's folder, and a macro whose LEF it
+    # misses becomes an empty cell with only a warning.
+    config.lef_files = [os.path.abspath(path) for path in args.lef]
     config.map_file = args.map
     config.read_lef_with_def = False
     config.macro_layout_files = args.layout
