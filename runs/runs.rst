@@ -89,3 +89,13 @@ that involves a macro is an estimate.
      - not routed
      - 
      - r07-one-logic-region.rst
+   * - r08
+     - frozen RTL, outline for 36%
+     - detailed routing (two passes), GDS, whole sign-off
+     - -4.830 (sign-off, extracted; -0.081 after the tree)
+     - 
+     - -0.947 (ss), -0.421 (ff)
+     - 139,858 segments (75.5% of capacity)
+     - 708,434 (router)
+     - 992,355 (36.9% utilization)
+     - r08-routed.rst
