@@ -24,7 +24,7 @@ commit `efde0ac` (run r08) unless named otherwise.
 | loop | one segment a cycle, restructured cycle-exactly | four register stages, one segment issued and written back each cycle; output trace equal to the plain form's over 27,715 cycles | `make trace-match` |
 | size | about 36,000 cells | 84,560 cells after synthesis | runs/r05 |
 | outline | 48% utilization at 1.6:1 | missed: die 2,892.0 x 1,817.0 um (1.59:1) sized for 36%; 32.6% after global placement, 36.9% after the clock tree | runs/r07, r08 |
-| routing | met1 to met5, clean | global routing at 75.5% of the track capacity with 139,858 overflowing segments; detailed routing stopped after its first pass with about 650,000 violations | runs/r08 |
+| routing | met1 to met5, clean | global routing at 75.5% of the track capacity with 139,858 overflowing segments; detailed routing stops after two passes with 708,434 violations | runs/r08 |
 | clocks | trees from clk and cfg_clk, SRAMs balanced to the registers | mean insertion 6.48 ns (clk) and 6.86 ns (cfg_clk) at ss, skew 1.07 ns; SRAMs at 6.33 ns (placement estimate) | runs/r08 |
 | static IR | 3% per rail, SRAMs at 4 mW | 0.35% on VDD and 0.33% on VSS (6.3 and 5.9 mV worst), fed at the 264 met5 strap ends of each net on the die edges | signoff, run r08 |
 | scan | full scan, eight chains | 15,067 flops on seven clk chains of 2,111 or 2,112 and one cfg_clk chain of 287, ordered by clock gate; `make scan-sim` passes on the placed database | runs/r08, CI |
@@ -59,7 +59,7 @@ self-tests of the floorplan check and the trace match.
 | `make bench` | the testbench's twelve runs through `signoff run --only lock,design,bench` |
 | `make place` | synthesis, floorplan, power grid, placement into `build/dbf/` |
 | `make cts` | clock trees with subtree and clock balancing, repair |
-| `make groute`, `make route` | global routing with an antenna check; one pass of detailed routing and fill |
+| `make groute`, `make route` | global routing with an antenna check; two passes of detailed routing and fill |
 | `make gds` | the GDS streamed from the final database |
 | `make handoff` | GDS, netlist, abstract LEF, and SPEF, Liberty and SDC for each corner |
 | `make clock-report` | insertion delay and skew of both clocks at ss, tt and ff |
@@ -96,7 +96,7 @@ Open, with figures in `signoff/pending` and the run records:
   cell count is the block owner's call.
 - Routing. Even at 36% global routing leaves 139,858 overflowing segments, most
   of them where routes of the luma channel spill over the banks, which only met5
-  crosses. Detailed routing stops after its first pass, and the GDS, DRC and LVS
+  crosses. Detailed routing stops after two passes, and the GDS, DRC and LVS
   of sign-off judge that layout. Repair on routed parasitics and antenna repair
   did not end on it and are left out of the flow (runs/r08).
 - Timing with routed parasitics misses setup and hold (above), and the clock
