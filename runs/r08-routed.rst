@@ -151,7 +151,8 @@ Sign-off
 --------
 
 ``signoff run signoff/dbf.toml --record -j 14`` on this database, both modes,
-ss, tt and ff:
+ss, tt and ff. It was stopped with the DRC deck and the RTL proof still running,
+so it gave no verdict and wrote no line to ``runs/signoff.csv``:
 
 .. list-table::
    :header-rows: 1
@@ -167,7 +168,9 @@ ss, tt and ff:
    * - crossings
      - each reset synchroniser's first stage also feeds the reset copy
    * - lvs
-     - the nine SRAMs missing from the GDS, connections not compared
+     - the nine SRAMs missing from the GDS, connections not compared; on the GDS streamed again, 2,052 shorts and 44,137 wires touching the SRAMs' inner metal (``--only lvs``)
+   * - drc, rtl
+     - not ended after 45 minutes; the run was stopped at the end of the session
    * - antenna
      - 3,235 nets
    * - electrical

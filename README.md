@@ -109,8 +109,10 @@ Open, with figures in `signoff/pending` and the run records:
   LVS, antennas, electrical, slack, clocks and routing; each is a row of
   `signoff/pending` with its figure. The reset synchronisers' first stages also
   feed the reset copies, which the crossings check rejects: an RTL change is due
-  for it. LVS did not compare connections, because the GDS of that run lost its
-  SRAMs to a relative LEF path; the stream is fixed and LVS has not run again.
+  for it. In the whole run LVS did not compare connections, because the GDS lost
+  its SRAMs to a relative LEF path; on the GDS streamed again it finds 2,052
+  shorts. The DRC deck and the RTL proof had not ended after 45 minutes when the
+  run was stopped, so it gave no verdict and no line of `runs/signoff.csv`.
 - The block has 84,560 cells against the estimate of about 36,000. The storage of
   the slot structure (carry, region buffers, assembly and output buffers, about
   15,000 flops) and mapping for delay make up the gap (runs/r01); no function was
