@@ -17,17 +17,17 @@ commit `efde0ac` (run r08) unless named otherwise.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock | 80 MHz (12.5 ns), setup at ss_100C_1v60 | -0.081 ns after the clock tree and repair (estimated wires); -3.547 ns with global-route parasitics; sign-off figure below | runs/r08 |
-| hold | at ss and ff | +0.025 ns (ss), +0.009 ns (ff) after the tree; -0.628 ns (ss), -0.423 ns (ff) with global-route parasitics | runs/r08 |
+| clock | 80 MHz (12.5 ns), setup at ss_100C_1v60 | -0.081 ns after the clock tree and repair (estimated wires); -3.547 ns with global-route parasitics; -4.830 ns in sign-off with extracted parasitics (845 endpoints) | runs/r08 |
+| hold | at ss and ff | +0.025 ns (ss), +0.009 ns (ff) after the tree; -0.628 ns (ss), -0.423 ns (ff) with global-route parasitics; -0.947 ns (ss), -0.421 ns (ff) in sign-off | runs/r08 |
 | throughput | one block with its chroma per 16 cycles | 16 cycles (`FIGURE block_cycles`) | bench, test=workload |
 | stream switch | at most 5 idle filter cycles | 1 cycle (`FIGURE switch_idle_cycles`) | bench, test=workload, four, b2b |
 | loop | one segment a cycle, restructured cycle-exactly | four register stages, one segment issued and written back each cycle; output trace equal to the plain form's over 27,715 cycles | `make trace-match` |
 | size | about 36,000 cells | 84,560 cells after synthesis | runs/r05 |
 | outline | 48% utilization at 1.6:1 | missed: die 2,892.0 x 1,817.0 um (1.59:1) sized for 36%; 32.6% after global placement, 36.9% after the clock tree | runs/r07, r08 |
 | routing | met1 to met5, clean | global routing at 75.5% of the track capacity with 139,858 overflowing segments; detailed routing stops after two passes with 708,434 violations | runs/r08 |
-| clocks | trees from clk and cfg_clk, SRAMs balanced to the registers | mean insertion 6.48 ns (clk) and 6.86 ns (cfg_clk) at ss, skew 1.07 ns; SRAMs at 6.33 ns (placement estimate) | runs/r08 |
+| clocks | trees from clk and cfg_clk, SRAMs balanced to the registers | mean insertion 6.48 ns (clk) and 6.86 ns (cfg_clk) at ss, skew 1.07 ns; SRAMs at 6.33 ns (placement estimate). Routed and extracted: clk mean 8.41 ns, skew 2.63 ns at ss; SRAMs at 8.20 ns | runs/r08 |
 | static IR | 3% per rail, SRAMs at 4 mW | 0.35% on VDD and 0.33% on VSS (6.3 and 5.9 mV worst), fed at the 264 met5 strap ends of each net on the die edges | signoff, run r08 |
-| scan | full scan, eight chains | 15,067 flops on seven clk chains of 2,111 or 2,112 and one cfg_clk chain of 287, ordered by clock gate; `make scan-sim` passes on the placed database | runs/r08, CI |
+| scan | full scan, eight chains | 15,067 flops on seven clk chains of 2,111 or 2,112 and one cfg_clk chain of 287, ordered by clock gate; `make scan-sim` passes on the placed and the final database | runs/r08, CI |
 | coverage | 90% of lines and branches | 100% and 100% | CI |
 | mutants | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 | CI |
 
