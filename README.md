@@ -113,6 +113,9 @@ Open, with figures in `signoff/pending` and the run records:
   its SRAMs to a relative LEF path; on the GDS streamed again it finds 2,052
   shorts. The DRC deck and the RTL proof had not ended after 45 minutes when the
   run was stopped, so it gave no verdict and no line of `runs/signoff.csv`.
+- The hand-off views (`make handoff`) have not been built from the routed
+  database. The script ran once on a placed database, where it wrote the SDC,
+  Liberty and abstract LEF and stopped at the SPEF, which needs routed wires.
 - The block has 84,560 cells against the estimate of about 36,000. The storage of
   the slot structure (carry, region buffers, assembly and output buffers, about
   15,000 flops) and mapping for delay make up the gap (runs/r01); no function was
