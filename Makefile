@@ -57,6 +57,7 @@ ci: ci-function
 	$(MAKE) scan-sim SCAN_ODB=$(BUILD_DIR)/global.odb
 	$(MAKE) check-floorplan-selftest
 	$(MAKE) trace-selftest
+	$(MAKE) npc-selftest
 
 -include flow/flow.mk
 -include tests/trace/trace.mk

@@ -14,10 +14,12 @@ detailed_route -output_drc $build_dir/droute_drc.rpt -output_maze $build_dir/dro
 # routes climb differently (run r09: 423 nets over the ratio after routing). Diodes for
 # the routed wires go in here, in the router's own session, since a later session's
 # route of a routed database stops on reordered wires and lost pin access.
+# Each round's route starts again from its first pass over the nets that got diodes; run
+# r10 stopped at ten passes with 26 violations left, so a round has up to twenty.
 for {set round 0} {$round < 2 && [check_antennas] > 0} {incr round} {
     repair_antennas -iterations 1 -ratio_margin $antenna_margin -allow_congestion
     detailed_route -output_drc $build_dir/droute_antenna_drc.rpt -drc_report_iter_step 5 \
-        -droute_end_iter 10 -verbose 1
+        -droute_end_iter 20 -verbose 1
 }
 check_antennas -report_file $build_dir/antennas.rpt
 

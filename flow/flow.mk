@@ -12,7 +12,7 @@ RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DE
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/report.tcl scripts/utilization.tcl
 SETTINGS := THREADS=$(THREADS) DESIGN_JSON=$(DESIGN_JSON) PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME)
 
-.PHONY: views synth floorplan pdn global place cts groute route repair gds handoff clock-report \
+.PHONY: views synth floorplan pdn global place cts groute route repair gds handoff clock-report npc-selftest \
     ci-place check-floorplan check-floorplan-selftest
 
 views:
@@ -70,8 +70,11 @@ route: groute
 REPAIR ?= 1
 export REPAIR
 
+export PYTHON_EXE
+
 repair: route
-	@$(STAGE) $(BUILD_DIR)/final.odb flow/extract.tcl flow/repair.tcl $(FLOW_COMMON) constraints/func.sdc \
+	@$(STAGE) $(BUILD_DIR)/final.odb flow/extract.tcl flow/repair.tcl flow/npc.tcl scripts/npc_pairs.py \
+	    $(FLOW_COMMON) constraints/func.sdc \
 	    $(BUILD_DIR)/routed.odb -- "$(SETTINGS) REPAIR=$(REPAIR)" -- \
 	    sh -c 'STAGE=routed $(OPENROAD) -log $(BUILD_DIR)/extract.log flow/extract.tcl && \
 	    $(OPENROAD) -log $(BUILD_DIR)/repair.log flow/repair.tcl'
@@ -121,3 +124,14 @@ check-floorplan-selftest:
 	$(OPENROAD) $(BUILD_DIR)/rotate_bank.tcl
 	if ODB=$(BUILD_DIR)/rotated.odb $(OPENROAD) scripts/check_floorplan.tcl; then \
 	    echo "check_floorplan passed a rotated bank"; exit 1; fi
+
+# The npc.2 pair judge must name o21ai_0 beside and2_0 (the pair of run r09's npc.2
+# error), pass two abutting inverters, and stop on a line that does not parse.
+npc-selftest:
+	@mkdir -p $(BUILD_DIR)
+	printf 'sky130_fd_sc_hd__o21ai_0 MX sky130_fd_sc_hd__and2_0 MX\nsky130_fd_sc_hd__inv_1 R0 sky130_fd_sc_hd__inv_1 R0\n' \
+	    > $(BUILD_DIR)/npc_selftest.txt
+	$(PYTHON_EXE) scripts/npc_pairs.py $(BUILD_DIR)/npc_selftest.txt $(BUILD_DIR)/npc_selftest.out
+	test "$$(cat $(BUILD_DIR)/npc_selftest.out)" = "sky130_fd_sc_hd__o21ai_0 MX sky130_fd_sc_hd__and2_0 MX"
+	echo 'sky130_fd_sc_hd__o21ai_0 MX' > $(BUILD_DIR)/npc_selftest_bad.txt
+	! $(PYTHON_EXE) scripts/npc_pairs.py $(BUILD_DIR)/npc_selftest_bad.txt $(BUILD_DIR)/npc_selftest_bad.out

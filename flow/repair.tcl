@@ -1,6 +1,7 @@
 # Timing and electrical repair on the routed database, fill and the final views
 
 source flow/setup.tcl
+source flow/npc.tcl
 set ::clock_tree_built 1
 load_stage routed
 set_placement_padding -masters $tie_cell -left 1 -right 1
@@ -47,11 +48,12 @@ proc cells_changed_since {before} {
     return $changed
 }
 
-proc lock_cells {before} {
+proc lock_cells {before {free {}}} {
+    set free_names [lmap inst $free {$inst getName}]
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
         if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-                && ![$inst isFixed]} {
+                && ![$inst isFixed] && $name ni $free_names} {
             $inst setPlacementStatus LOCKED
         }
     }
@@ -63,81 +65,79 @@ proc unlock_cells {} {
     }
 }
 
-proc unroute_cells {cells} {
-    set unrouted 0
-    foreach inst $cells {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial]} continue
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-                incr unrouted
-            }
-        }
+# Stitching joins each scan input to its chain's first flop directly; a buffer at the
+# port gives the port a standard load and the flop a standard slew.
+proc buffer_scan_inputs {} {
+    set block [ord::get_db_block]
+    set buffered 0
+    foreach bterm [$block getBTerms] {
+        if {![string match {scan_in*} [$bterm getName]]} continue
+        set net [$bterm getNet]
+        set loads [$net getITerms]
+        if {[llength $loads] == 1 && [string match {sky130_fd_sc_hd__buf_*} [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+        set box [$bterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+        set y [expr {[$box yMax] / 1000.0 + 10.0}]
+        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [$net getName] -location [list $x $y] \
+            -buffer_name scan_in_buffer_$buffered -net_name scan_in_wire_$buffered
+        incr buffered
     }
-    return $unrouted
+    puts "repair: $buffered scan inputs buffered"
 }
 
-# REPAIR=0 keeps the routed database as it is, up to fill. Run r09's route of its
-# changes stopped on DRT-1231 at a pin beside a new hold buffer.
+# REPAIR=0 keeps the routed database as it is, up to fill.
 set repair $::env(REPAIR)
 if {$repair} {
     set before [cell_snapshot]
     global_route -start_incremental
+    buffer_scan_inputs
     repair_design
     repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $repair_hold_margin
-    # New cells keep a site clear on each side, so that they leave the pins of their
-    # routed neighbours an access point.
+    # New cells keep a site clear on each side, which leaves their neighbours' pins room.
     set added {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {![dict exists $before [$inst getName]]} { lappend added [$inst getName] }
     }
     if {[llength $added]} { set_placement_padding -instances [get_cells $added] -left 1 -right 1 }
-    lock_cells $before
+    # A cell that abuts a neighbour with npc shapes too close to its own (npc.2) gets a
+    # site of room on each side and moves; all else that the repair left alone stays.
+    set npc_cells [npc_breaking_cells $build_dir]
+    if {[llength $npc_cells]} {
+        set_placement_padding -instances [get_cells [lmap inst $npc_cells {$inst getName}]] -left 1 -right 1
+    }
+    lock_cells $before $npc_cells
     detailed_placement
     unlock_cells
-    set changed [cells_changed_since $before]
-    puts "repair: [llength $changed] cells added, resized or moved"
-    puts "repair: [unroute_cells $changed] nets routed again"
+    set npc_left [llength [npc_breaking_cells $build_dir]]
+    if {$npc_left} { error "repair: $npc_left abutments still break npc.2 after legalisation" }
+    puts "repair: [llength [cells_changed_since $before]] cells added, resized or moved"
     global_route -end_incremental -congestion_report_file $build_dir/repair_congestion.rpt
 }
 
-# Routing the changes can stop on a pin that lost its access point beside a new cell
-# (DRT-1231), on a net that the repair did not touch. Such nets lose their wires too,
-# and the route starts again.
-proc route_changes {} {
-    global build_dir
-    for {set attempt 0} {$attempt < 4} {incr attempt} {
-        if {![catch {detailed_route -output_drc $build_dir/repair_drc.rpt -drc_report_iter_step 5 \
-                -droute_end_iter 10 -verbose 1} message]} {
-            return
-        }
-        set log [open $build_dir/repair.log]
-        set pins {}
-        foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} [read $log]] {
-            lappend pins $pin
-        }
-        close $log
-        set unrouted 0
-        foreach pin [lsort -unique $pins] {
-            set iterm [[ord::get_db_block] findITerm $pin]
-            if {$iterm eq "NULL"} { set iterm [[ord::get_db_block] findITerm [string map {\\ ""} $pin]] }
-            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-            set wire [[$iterm getNet] getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-                incr unrouted
-            }
-        }
-        if {!$unrouted} { error $message }
-        puts "repair: $unrouted nets without pin access routed again"
+# route
+# A route of only the changed nets over the routed database did not serve: on run r09's
+# database it stopped on DRT-1231 at a flop's reset pin whose net the repair had not
+# touched, and once that net was routed again it stayed at about 3,300 shorts and
+# spacing faults over twenty passes. The stage keeps the global routes as guides and
+# routes every signal net again, as the detailed-routing stage does, then repairs
+# antennas in the same session.
+if {$repair} {
+    set unrouted 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr unrouted
     }
-    error "repair: the route of the changes did not end"
+    puts "repair: $unrouted nets to route again"
+    detailed_route -output_drc $build_dir/repair_drc.rpt -drc_report_iter_step 5 \
+        -droute_end_iter 20 -verbose 1
+    for {set round 0} {$round < 2 && [check_antennas] > 0} {incr round} {
+        repair_antennas -iterations 1 -ratio_margin $antenna_margin -allow_congestion
+        detailed_route -output_drc $build_dir/repair_antenna_drc.rpt -drc_report_iter_step 5 \
+            -droute_end_iter 20 -verbose 1
+    }
 }
-
-if {$repair} { route_changes }
 check_antennas -report_file $build_dir/repair_antennas.rpt
 
 # fill
