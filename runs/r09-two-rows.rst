@@ -178,9 +178,9 @@ With ``REPAIR=0`` the stage took the routed database to fill as it was, and
 the whole sign-off run judged that (below). A later try of the repair on the
 same routed database (commit ``dced39c``, which also keeps a free site on each
 side of every new cell) stopped at the same pin,
-``filter.row_cr_offset[1]$_DFFE_PN0P_/RESET_B``. Its net was among the 770
-routed again, so destroying its wires could not help, and the cause is still
-open.
+``filter.row_cr_offset[1]$_DFFE_PN0P_/RESET_B``. Run r10 found that its
+net had kept its wires: the retry had read the log before it was written (see
+r10's record).
 
 Clocks on the routed database
 -----------------------------

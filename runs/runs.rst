@@ -109,3 +109,13 @@ that involves a macro is an estimate.
      - 0 (router)
      - 957,291 (29.5% utilization)
      - r09-two-rows.rst
+   * - r10
+     - frozen RTL with the reset copy, synthesis keeping ``y_held[2]``
+     - repair on extracted parasitics and a whole route again, GDS, whole sign-off
+     - -0.354 (sign-off, extracted; -0.024 after the tree)
+     - -4.2
+     - +0.098 (ss), +0.014 (ff)
+     - 124 segments (36.8% of capacity)
+     - 0 (router)
+     - 970,630 (29.9% utilization)
+     - r10-repaired.rst

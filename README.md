@@ -7,31 +7,32 @@ chroma every 16 cycles, and hands the filtered samples to frame write-out. It is
 flat block in sky130hd (sky130_fd_sc_hd) at 80 MHz, with eight 512x32 and one 256x32
 SRAM macros, an AXI4-Lite register file on a 40 MHz configuration clock, and full scan.
 
-![run r09 after detailed routing, before fill](runs/r09-two-rows.png)
+![run r10 after detailed routing, before the repair stage](runs/r10-repaired.png)
 
 The design is **not signed off**. Its layout is routed clean on an outline
 sized for 30% utilization, because no arrangement at the specified 48% routed.
-Its whole `signoff run` still fails on timing, antennas, electrical limits and
-one DRC spacing error, and the RTL comparison cannot pair one register. The
-figures below come from run r09 (RTL of commit `37ed521`, flow of commit
-`dced39c` with `REPAIR=0`) unless named otherwise.
+Its whole `signoff run` passes DRC, LVS, the RTL comparison, hold and 21 other
+groups, and stays open on setup at ss, four antenna nets, electrical limits and
+clock pin slew. The figures below come from run r10 (RTL of commit `37ed521`,
+synthesis to global routing of commit `e6f0f21`, detailed routing and repair of
+commit `a273268`) unless named otherwise.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock | 80 MHz (12.5 ns), setup at ss_100C_1v60 | +0.027 ns after the clock tree (estimated wires); -0.061 ns after repair on global-route parasitics; -0.923 ns in sign-off with extracted parasitics (118 endpoints, TNS -40.75 ns) | runs/r09 |
-| hold | at ss, tt and ff | -0.051 ns (ss), -0.076 ns (tt), -0.043 ns (ff) in sign-off, 10 to 33 endpoints | runs/r09 |
+| clock | 80 MHz (12.5 ns), setup at ss_100C_1v60 | -0.024 ns after the clock tree (estimated wires); -0.154 ns after repair on global-route parasitics; -1.222 ns routed, -0.054 ns in the flow after repair on extracted parasitics, -0.354 ns in sign-off after the route again (35 endpoints, TNS -4.2 ns) | runs/r10 |
+| hold | at ss, tt and ff | met: +0.098 ns (ss), +0.019 ns (tt), +0.014 ns (ff) in sign-off, both modes | runs/r10 |
 | throughput | one block with its chroma per 16 cycles | 16 cycles (`FIGURE block_cycles`) | bench, test=workload |
 | stream switch | at most 5 idle filter cycles | 1 cycle (`FIGURE switch_idle_cycles`) | bench, test=workload, four, b2b |
 | loop | one segment a cycle, restructured cycle-exactly | four register stages, one segment issued and written back each cycle; output trace equal to the plain form's over 27,715 cycles | `make trace-match` on commit `37ed521` |
-| size | about 36,000 cells | 83,260 cells after synthesis (633,782 um2) | runs/r09 |
-| outline | 48% utilization at 1.6:1 | missed: die 3,041.0 x 1,912.2 um (1.59:1) sized for 30%; 26.0% after global placement, 28.75% after the clock tree, 29.5% routed | runs/r09 |
-| routing | met1 to met5, clean | global routing at 36.8% of the track capacity with no overflow; detailed routing clean after 13 passes; sign-off's routing check passes | runs/r09 |
-| antennas | none | 423 nets over the ratio after detailed routing | runs/r09 |
-| clocks | trees from clk and cfg_clk, SRAMs balanced to the registers | routed and extracted at ss: clk mean 6.095 ns, skew 1.302 ns at the registers; SRAMs at 5.954 ns; cfg_clk mean 6.090 ns. Clock pin slew up to 270 ps at tt on 27 pins against 150 ps | runs/r09 |
-| static IR | 3% per rail, SRAMs at 4 mW | 0.33% on VDD and on VSS (5.9 mV worst), fed at the met5 strap ends on the die edges; an estimate, since the SRAMs' power is the 4 mW figure | signoff, run r09 |
-| scan | full scan, eight chains | 15,069 flops on seven clk chains of 2,111 or 2,112 and one cfg_clk chain of 288; `make scan-sim` passes on the final database | runs/r09, CI |
-| coverage | 90% of lines and branches | 100% and 100% (1,354 lines, 500 branches) | signoff, run r09 |
-| mutants | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 | signoff, run r09 |
+| size | about 36,000 cells | 83,763 cells after synthesis (635,000 um2) | runs/r10 |
+| outline | 48% utilization at 1.6:1 | missed: die sized for 30% at 1.59:1 (5.82 mm2); 26.0% after global placement, 28.66% after the clock tree, 29.9% final | runs/r10 |
+| routing | met1 to met5, clean | global routing at 36.8% of the track capacity (124 overflowing edges, kept); every detailed route clean; sign-off's routing, DRC and LVS pass | runs/r10 |
+| antennas | none | 4 nets over the ratio (worst 1,858.6 against 400 on met3) | runs/r10 |
+| clocks | trees from clk and cfg_clk, SRAMs balanced to the registers | routed and extracted at ss: clk mean 6.054 ns, skew 1.228 ns at the registers; SRAMs at 5.727 ns; cfg_clk mean 6.145 ns. Clock pin slew up to 245 ps at tt on 32 pins against 150 ps | runs/r10 |
+| static IR | 3% per rail, SRAMs at 4 mW | 0.332% on VDD and 0.339% on VSS (6.1 mV worst), fed at the met5 strap ends on the die edges; an estimate, since the SRAMs' power is the 4 mW figure | signoff, run r10 |
+| scan | full scan, eight chains | 15,070 flops on seven clk chains and one cfg_clk chain of 288; `make scan-sim` passes on the final database | runs/r10, CI |
+| coverage | 90% of lines and branches | 100% and 100% (1,354 lines, 500 branches) | signoff, run r09; passed again in r10 |
+| mutants | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 | signoff, runs r09 and r10 |
 
 Timing that involves the SRAMs rests on the kit's typical-only view, derated by
 10%, so those slacks are estimates.
@@ -53,7 +54,7 @@ It runs the model's tests, writes the test cases, runs `signoff run --only
 lock,design,bench,mutants,coverage`, the four-state simulation with its
 self-test, the flow through global placement with `signoff run --early`, the
 scan shift simulation and the floorplan check on the placed database, and the
-self-tests of the floorplan check and the trace match.
+self-tests of the floorplan check, the trace match and the npc.2 pair judge.
 
 | command | what it does |
 |---|---|
@@ -62,14 +63,15 @@ self-tests of the floorplan check and the trace match.
 | `make place` | synthesis, floorplan, power grid, placement into `build/dbf/` |
 | `make cts` | clock trees with subtree and clock balancing, repair |
 | `make groute` | global routing, repair on global-route parasitics, antenna diodes |
-| `make route` | detailed routing, up to sixteen passes, then antenna repair and routing again |
-| `make repair` | repair on extracted parasitics, routing of the changes, fill, and the final database, DEF and netlist (`REPAIR=0` keeps the routed database up to fill) |
+| `make route` | detailed routing, up to sixteen passes, then two rounds of antenna repair and routing again |
+| `make repair` | scan input buffers, repair on extracted parasitics, cells moved out of npc.2 abutments, every net routed again from the guides with two antenna rounds, fill, and the final database, DEF and netlist (`REPAIR=0` keeps the routed database up to fill) |
 | `make gds` | the GDS streamed from the final database |
 | `make handoff` | GDS, netlist, abstract LEF, and SPEF, Liberty and SDC for each corner, one session a corner |
 | `make clock-report` | insertion delay and skew of both clocks at ss, tt and ff |
 | `make scan-sim` | the scan shift simulation of a placed or routed database (`SCAN_ODB=...`) |
 | `make xprop` | the four-state simulation of the RTL in Icarus |
 | `make check-floorplan` | the project's floorplan and scan target check on the placed database |
+| `make npc-selftest` | the self-test of `scripts/npc_pairs.py`, which judges abutting cells against npc.2 |
 | `make picture` | a small PNG of the placed (or a named) database |
 | `make trace-match` | the output trace of the RTL against the frozen RTL's |
 | `make signoff` | the layout to GDS, every sign-off check, and our own checks |
@@ -92,13 +94,15 @@ proved by the trace match and reviewed (row G of the design review), full scan
 with eight chains checked by our own shift simulation on the final database,
 the four-state simulation, the clock tree stage with subtree and clock
 balancing, the constraints of both modes, and a flow that routes the block
-clean and streams the GDS (run r09). In the whole sign-off run of r09 these
-pass: lock, design, bench, coverage, mutants, gate-level simulation, size,
-equivalence, structure, crossings, placement, macros, grid, routing, power
-(125.4 mW at tt on the workload, an estimate since the SRAMs count at 4 mW),
-IR drop, LVS, corners, parasitics, sdc, constrained, exceptions and goals. The
-hand-off views (`make handoff`) were built from the final database of r09:
-GDS, netlist, abstract LEF, and SPEF, Liberty and SDC at ss, tt and ff.
+clean, repairs it on extracted parasitics, routes it again and streams the GDS
+(run r10). In the whole sign-off run of r10 these pass: lock, design, size,
+structure, equivalence, placement, bench, crossings, coverage, grid, parasitics,
+corners, power (125.5 mW at tt on the workload, an estimate since the SRAMs
+count at 4 mW), gate-level simulation, IR drop, exceptions, constrained, sdc,
+routing, macros, LVS, mutants, the RTL comparison, DRC and goals. The hand-off
+views (`make handoff`) were built from the final database of r10: GDS,
+netlist, abstract LEF, and SPEF, Liberty and SDC at ss, tt and ff, one session
+a corner.
 
 Open, with figures in `signoff/pending` and the run records:
 
@@ -107,34 +111,25 @@ Open, with figures in `signoff/pending` and the run records:
   banks along the long edges route, but four banks and three gaps need the width
   of the outline for 30% at 1.6:1, a die 28% larger than at 48%. Whether the
   target stays at this cell count is the block owner's call.
-- Timing after routing. Repair on global-route parasitics took setup from
-  -1.533 ns to -0.061 ns before detailed routing, and the routed database reads
-  -0.923 ns at ss in sign-off (the SAO neighbourhood to the output beat
-  register) with hold misses of up to 0.076 ns. The repair on extracted
-  parasitics reached +0.001 ns in the flow, but the route of its changes stopped
-  on DRT-1231 (a pin without an access point beside a new hold buffer), so the
-  final database of r09 is the routed one (`REPAIR=0`). A second try, with a
-  free site on each side of every new cell, stopped at the same pin
-  (`filter.row_cr_offset[1]` RESET_B, a reset net that hold repair had
-  buffered), so the cause is not found yet.
-- Antennas. 423 nets stay over the ratio: the diodes of the global-routing stage
-  follow the global routes. The detailed-routing stage now repairs antennas in
-  the router's own session and routes again, which has not run to its end yet.
-- Electrical limits. 368 pins over the slew limit at ss and 63 over their
-  capacitance, with no repair after routing (the skipped repair found 68 and 12
-  on its own extraction); six `scan_in` ports reach their first flop without a
-  buffer.
-- Clock pin slew up to 270 ps at tt on 27 register clock pins against 150 ps.
-- Sign-off items still open in run r09 besides timing, antennas and electrical
-  limits: one DRC error (npc.2, where an o21ai_0 abuts an and2_0; the placement
-  pads only the tie cell) and the RTL comparison. Synthesis had turned the SAO's
-  `y_held[2]`, which always loads 1, into a tie, so the RTL's register had no
-  partner and the output tag bits behind it could not be proved. Synthesis now
-  keeps that flop; a trial netlist passed `rtl` and `equiv` with it, but no
-  layout of it has been through sign-off. The whole run also failed LVS only
-  because `signoff/pending` still held an LVS row from run r08; LVS itself
-  found no open, short or port fault, and the row is gone.
-- The block has 83,260 cells against the estimate of about 36,000. The storage of
+- Setup at ss: -0.354 ns on 35 endpoints (TNS -4.2 ns), the SAO's select
+  registers to the output beat register. The repair on the routed database's
+  extracted parasitics reached -0.054 ns in the flow; the route of the whole
+  design that follows it lost 0.30 ns. Hold is met at every corner.
+- Routing of the repair's changes alone. On this block the route of only the
+  changed nets over the routed database stopped on DRT-1231 at a pin whose net
+  the repair had not touched and, past it, stayed at about 3,300 shorts for
+  twenty passes; the cause is not found. The repair stage therefore routes every
+  net again from the guides (about 40 minutes a route on 8 threads).
+- Antennas. 4 nets stay over the ratio after two rounds of diodes in each
+  routing session (384 nets after the first detailed route).
+- Electrical limits. At ss 82 pins over the slew limit (worst an SRAM data
+  input at 2.374 ns against 1.5 ns) and 17 over their capacitance; at tt one
+  slew and four SRAM data outputs over 27.56 fF; at ff one. repair_design ran
+  on the routed database, before the route again and its 772 more diodes.
+- Clock pin slew up to 245 ps at tt on 32 register clock pins against 150 ps,
+  behind the luma filter's clock gates, where the tree builder hung the worst
+  register on a tree net of 581 um above the leaves.
+- The block has 83,763 cells against the estimate of about 36,000. The storage of
   the slot structure (carry, region buffers, assembly and output buffers, about
   15,000 flops) and mapping for delay make up the gap (runs/r01); no function was
   cut to move it. Area-oriented mapping removes 22,000 cells but only 4% of the
@@ -144,12 +139,12 @@ Open, with figures in `signoff/pending` and the run records:
 - Four mutants survive while the bars are met: `par_word_valid` without its
   reset, the `la_ready` bank count and `row_stream` loaded on grant, where no
   legal input changes an output, and bit 7 of `dp3` stuck at 0 in the luma
-  filter's `dp0 + dp3`. For the last one we found by reasoning, not by a test,
-  that no legal input changes an output either: that sum only decides whether
+  filter's `dp0 + dp3`. For the last one an argument, not a test, says that no
+  legal input changes an output either: that sum only decides whether
   p1 is filtered, and `dp3` of 128 or more puts `d`, which is summed apart,
   over the largest beta (64), so the edge is not filtered at all. No test kills
   any of the four.
-- CI takes about 36 minutes on 8 threads (a clean clone of commit `d65cd44`
+- CI takes about 37 minutes on 8 threads (a clean clone of commit `e6f0f21`
   with an empty HOME), over the 20 minutes it aims at. Global placement,
   pinned to 4 threads so that it rebuilds the recorded placement, and the
   mutants are most of it.
