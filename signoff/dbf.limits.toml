@@ -115,3 +115,11 @@ max = 16.0
 [[goal]]
 figure = "bench_switch_idle_cycles"
 max = 5.0
+
+# outline: 48% utilization at about 1.6:1, held as a die area
+# 970,630 um2 of standard cells in the routed layout at RTL freeze, over 48%, plus the
+# nine macros (2,467,020 um2) give a core of 2,680 x 1,675 um; with a 10 um margin the
+# die is 2,700 x 1,695 um.
+[[goal]]
+figure = "die_area_um2"
+max = 4580000.0
