@@ -9,7 +9,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/dbf.toml
 export TMPDIR ?= /tmp
 
-.PHONY: all cases cases-big model-test bench mutants coverage ci ci-function signoff help picture
+.PHONY: all cases cases-big model-test bench mutants coverage ci ci-function ci-layout ci-own signoff help picture
 
 all: bench
 
@@ -50,12 +50,19 @@ signoff: cases-big gds
 ci-function: model-test cases-big
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
 
-ci: ci-function
-	$(MAKE) xprop
-	$(MAKE) xprop-selftest
+# The three parts share nothing but the test cases, so they run side by side: the layout
+# part (synthesis and global placement) takes most of the time.
+ci: cases-big
+	$(MAKE) -j 3 --output-sync=recurse ci-function ci-layout ci-own
+
+ci-layout:
 	$(MAKE) ci-place
 	$(MAKE) scan-sim SCAN_ODB=$(BUILD_DIR)/global.odb
 	$(MAKE) check-floorplan-selftest
+
+ci-own:
+	$(MAKE) xprop
+	$(MAKE) xprop-selftest
 	$(MAKE) trace-selftest
 	$(MAKE) npc-selftest
 

@@ -49,20 +49,27 @@ $(TRACE_CASE_INFO):
 trace: $(TRACE_CASE_INFO)
 	$(call trace_build,$(CURDIR),$(TRACE_DIR)/current,$(TRACE_DIR)/current.trace)
 
-# reference commit
-REF ?= $(shell awk '!/^#/ && NF { print $$1; exit }' tests/trace/reference.txt)
-TRACE_REF_ID = $(shell git rev-parse --verify --quiet '$(REF)^{commit}')
-TRACE_REF_TREE := $(TRACE_DIR)/ref-tree
+# reference commits
+# The trace must equal the frozen RTL's and the single-cycle plain form's, each built from
+# its own commit with the working tree's harness.
+TRACE_REFS ?= $(shell awk '!/^\#/ && NF { print $$1 }' tests/trace/reference.txt)
+
+trace-ref-%: $(TRACE_CASE_INFO)
+	@git rev-parse --verify --quiet '$*^{commit}' > /dev/null || { echo "trace-match: reference '$*' is not a commit"; exit 1; }
+	git worktree remove --force $(TRACE_DIR)/ref-tree-$* 2>/dev/null || rm -rf $(TRACE_DIR)/ref-tree-$*
+	git worktree prune
+	git worktree add --detach $(TRACE_DIR)/ref-tree-$* $*
+	$(call trace_build,$(abspath $(TRACE_DIR)/ref-tree-$*),$(TRACE_DIR)/ref-build-$*,$(TRACE_DIR)/ref-$*.trace)
+	git worktree remove --force $(TRACE_DIR)/ref-tree-$*
 
 trace-match: $(TRACE_CASE_INFO)
-	@test -n "$(TRACE_REF_ID)" || { echo "trace-match: reference '$(REF)' is not a commit"; exit 1; }
-	git worktree remove --force $(TRACE_REF_TREE) 2>/dev/null || rm -rf $(TRACE_REF_TREE)
-	git worktree prune
-	git worktree add --detach $(TRACE_REF_TREE) $(TRACE_REF_ID)
-	$(call trace_build,$(abspath $(TRACE_REF_TREE)),$(TRACE_DIR)/ref-build,$(TRACE_DIR)/ref-$(TRACE_REF_ID).trace)
-	git worktree remove --force $(TRACE_REF_TREE)
+	@test -n "$(TRACE_REFS)" || { echo "trace-match: tests/trace/reference.txt names no commit"; exit 1; }
+	for ref in $(TRACE_REFS); do $(MAKE) --no-print-directory trace-ref-$$ref || exit 1; done
 	$(call trace_build,$(CURDIR),$(TRACE_DIR)/current,$(TRACE_DIR)/current.trace)
-	$(PYTHON) scripts/trace_compare.py $(TRACE_DIR)/ref-$(TRACE_REF_ID).trace $(TRACE_DIR)/current.trace
+	for ref in $(TRACE_REFS); do \
+	    echo "trace-match: against $$ref"; \
+	    $(PYTHON) scripts/trace_compare.py $(TRACE_DIR)/ref-$$ref.trace $(TRACE_DIR)/current.trace || exit 1; \
+	done
 
 # The comparison must pass on equal traces, plain against gzip, and fail on
 # one flipped bit, a missing, empty or unfinished file and a header change.
