@@ -23,8 +23,8 @@ commit `a273268`) unless named otherwise.
 | hold | at ss, tt and ff | met: +0.098 ns (ss), +0.019 ns (tt), +0.014 ns (ff) in sign-off, both modes | runs/r10 |
 | throughput | one block with its chroma per 16 cycles | 16 cycles (`FIGURE block_cycles`) | bench, test=workload |
 | stream switch | at most 5 idle filter cycles | 1 cycle (`FIGURE switch_idle_cycles`) | bench, test=workload, four, b2b |
-| loop | one segment a cycle, restructured cycle-exactly | four register stages, one segment issued and written back each cycle; output trace equal to the plain form's over 27,715 cycles | `make trace-match` on commit `37ed521` |
-| size | about 36,000 cells | 83,763 cells after synthesis (635,000 um2) | runs/r10 |
+| loop | one segment a cycle, restructured cycle-exactly | the recurrence is spread over four register stages by the segment order, with one segment issued and written back every cycle and no bubble; output trace equal to the frozen RTL's (`4df1a7a`) and to the single-cycle plain form's (`e0efd73`) over 27,715 cycles, 17 ports. This reading of "the loop in one cycle" is for the block owner to accept | `make trace-match` |
+| size | about 36,000 cells | 83,763 cells after synthesis (635,000 um2), with `SAO_LANES` = 8, the smallest block (6 lanes synthesize larger). The estimate left out most of the slot storage: about 14,000 flops hold the samples of blocks in flight, and delay-driven mapping adds buffers and wide gates (runs/r01). Nothing is padded or cut to meet the estimate | runs/r01, runs/r10 |
 | outline | 48% utilization at 1.6:1 | missed: die sized for 30% at 1.59:1 (5.82 mm2); 26.0% after global placement, 28.66% after the clock tree, 29.9% final | runs/r10 |
 | routing | met1 to met5, clean | global routing at 36.8% of the track capacity (124 overflowing edges, kept); every detailed route clean; sign-off's routing, DRC and LVS pass | runs/r10 |
 | antennas | none | 4 nets over the ratio (worst 1,858.6 against 400 on met3) | runs/r10 |
