@@ -70,6 +70,7 @@ ci-own:
 -include tests/trace/trace.mk
 -include tests/scan/scan.mk
 -include tests/xprop/xprop.mk
+-include eco/eco.mk
 
 # layout picture of the placed (or a named) database
 PICTURE_ODB ?= $(BUILD_DIR)/place.odb

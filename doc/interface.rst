@@ -446,6 +446,44 @@ stream with a picture in progress has been disabled, however briefly and by a
 ``cfg_rst_n`` too, that picture ends after the row already granted, even if the
 stream is enabled again before then.
 
+Live-view revision
+~~~~~~~~~~~~~~~~~~
+
+The live-view revision differs from the base revision only in ``SCTRL`` bit 1
+and in the grant order. A stream with bit 1 set is prioritized. A stream is
+waiting while it qualifies for a grant as above, with a row or with a flush.
+For each stream the block counts the grants that went to other streams while it
+was waiting, and clears the count when the stream is granted or stops waiting.
+
+The candidate for a priority grant is the first prioritized stream with a row
+waiting and no flush due, counted on from the stream that last won a priority
+grant, so prioritized streams take turns. For every other waiting stream ``s``,
+the streams ahead of ``s`` are those that come between the last round-robin
+grant and ``s`` in round-robin order and are enabled or have a flush waiting.
+The candidate wins the grant when, for every other waiting stream, the count
+and the number of streams ahead of it add up to at most 1, so that the round
+robin still reaches it before a third grant passes it. Otherwise the grant goes
+by round robin from the last round-robin grant, as in the base revision.
+Flushes are granted by round robin only, and a priority grant leaves the round
+robin where it was.
+
+The decision is taken from the streams waiting in the cycle before the grant.
+The grant goes by round robin instead when, in the grant cycle itself, the
+candidate has no row waiting any more or another stream has begun to wait.
+After a core reset the turn among prioritized streams starts at stream 0.
+
+With bit 1 clear on every stream the grants are exactly those of the base
+revision. While at most three streams are enabled or have a flush waiting, no
+waiting stream is passed over more than twice running. With four streams
+backlogged no order keeps that limit, and the grants are the round robin's,
+each stream waiting three grants.
+
+For example, with streams 0 and 1 enabled and backlogged and stream 0
+prioritized, the grants run 0, 0, 1, 0, 0, 1. Stream 0 wins the first grant by
+priority. At the second, stream 1 has a count of 1 and stream 0 ahead of it, so
+round robin grants stream 0 again. At the third, stream 1 has a count of 2 and
+round robin grants it.
+
 Tag checks and recovery
 -----------------------
 
@@ -516,8 +554,9 @@ writes. Every response is OKAY. Write strobes select bytes.
    * - 0x100 + 0x20 s
      - SCTRL
      - RW
-     - bit 0 ``enable``, bit 1 reserved for the live-view priority (reads 0),
-       bit 2 ``flush`` (write 1 to request, reads 1 until the flush has run)
+     - bit 0 ``enable``, bit 1 ``priority`` in the live-view revision
+       (reserved and read as 0 in the base revision), bit 2 ``flush`` (write 1
+       to request, reads 1 until the flush has run)
    * - 0x104 + 0x20 s
      - SRANGE
      - RW

@@ -1126,23 +1126,141 @@ Live-view priority
 ------------------
 
 The live-view revision adds a priority bit to each stream (bit 1 of ``SCTRL``,
-reserved in the base revision). It is built later as an ECO on the frozen
-design. The rule it will follow is fixed here, because the plan's own rule
-failed.
+reserved in the base revision) and changes the grant order as the interface
+document gives it (section "Live-view revision"). It is built as an ECO on the
+frozen design. Its RTL change is a patch in ``eco/`` that ``make eco-src``
+applies to a copy of the sources in ``build/eco/src``, so ``rtl/`` keeps the
+base revision. The patch touches ``dbf_regs`` (the bit), ``dbf_top`` (its wire)
+and ``dbf_sched``.
 
-For every stream the scheduler counts how many grants in a row went to other
-streams while it was waiting, and clears the count when the stream is granted
-or stops waiting. At a row boundary a prioritized stream with a row waiting wins
-only if, after that grant, every other waiting stream can still be granted
-before its count exceeds two. Prioritized streams take turns among themselves.
-Otherwise the grant goes by round robin among the waiting streams, and the
-round-robin pointer moves only on such grants, so with every priority bit clear
-the revision grants exactly as the base revision does.
+Rule
+~~~~
 
-The test plan of the revision has, for one, two and three prioritized streams
-with every stream waiting, an assertion that no waiting stream is passed over
-more than twice running, and a run with every priority bit clear that must
-repeat the base revision's grants. Two cases are left to the block owner. With
-three streams backlogged the rule leaves no room for a priority grant at all.
-With four streams backlogged no order meets the limit, round robin included,
-since each stream then waits three grants.
+The plan's rule, and the rule first written here, checked the limit of two
+passes against the streams waiting at the grant alone. That fails when a stream
+starts to wait ahead of one that is already waiting. For example, take streams
+0, 1 and 2 enabled, stream 0 prioritized, the round robin at stream 3, and
+streams 0 and 2 waiting. Stream 1 starts to wait after the first grant. A check
+of the waiting streams alone grants 0 by priority and then 0 and 1 by round
+robin, so stream 2 is passed three times. The built rule also counts the
+enabled stream 1 as ahead of stream 2, refuses the priority grant and grants
+0, 1, 2 by round robin.
+
+The built rule keeps, for every waiting stream, its passes plus the streams
+ahead of it at 2 or below. A round-robin grant adds one pass to each stream it
+passes, but it also takes at least one stream out of those ahead of it. A
+priority grant leaves the round robin where it was, so it is made only where
+every other waiting stream stays within 2 after the added pass. While at most
+three streams are enabled or have a flush waiting, a stream that starts to wait
+has at most two ahead of it, so the limit holds whatever order the rows arrive
+in.
+
+With two streams backlogged, a prioritized stream gets two grants in three.
+With three backlogged, once the round robin has gone round, the stream next in
+it has been passed twice, so the rule leaves no room for a priority grant. With
+four backlogged, round robin alone makes each stream wait three grants. No order
+keeps the limit there, and the revision grants by round robin. The meaning of
+the limit in that case is referred to the block owner (Design review, row E).
+
+Scheduler
+~~~~~~~~~
+
+``dbf_sched`` keeps two bits of passes for each stream (``passed``, bit 0 set by
+the first pass and bit 1 by the second), the stream that last won a priority
+grant (``priority_last``), and the waiting set of the cycle before
+(``waiting_before``). The round-robin pointer keeps its name (``last_stream``)
+and now moves only on round-robin grants, so with every priority bit clear the
+scheduler grants exactly as the base revision does.
+
+Every cycle, the scheduler picks the candidate, the first prioritized stream
+with a data row after ``priority_last``, and checks each other waiting stream
+against the streams ahead of it in the round robin from ``last_stream``. The
+result is registered in ``priority_due`` and ``priority_stream``. The choice is
+only used at a grant, on the fix pulse or at once from idle, and the passes
+and pointers change only at grants, which are at least three cycles apart
+because a granted row is taken no earlier than two cycles after its grant. So a
+decision one cycle old is up to date at every grant.
+
+At the grant, the registered decision is used only while its stream still has a
+data row waiting and no stream has begun to wait in that cycle, since the
+decision has not seen such a stream. Otherwise the grant goes by round robin.
+This is also what happens from idle, where the first grant comes in the cycle
+in which the first stream starts to wait. The passes are updated in the cycle
+after each grant, from ``row_stream`` and ``waiting_before``.
+
+Timing and size
+~~~~~~~~~~~~~~~
+
+The switch path runs from ``fix`` through ``grant_now`` into the row descriptor
+registers (``row_*``) and the shadows, and from there through the lookahead
+registers to the eight bank addresses and the forward-select tags. The revision
+adds one 2-to-1 multiplexer on the 2-bit ``choice`` ahead of the descriptor
+multiplexers. Its select is formed from the registered decision and the waiting
+set, beside the round-robin encoder. The late ``fix`` input sees no new logic,
+and ``grant_now`` gains one load (the ``granted`` flop), because the passes are
+updated a cycle later. Nothing changes after the descriptor registers.
+
+We synthesized ``dbf_sched`` alone with the flow's recipe in both revisions and
+timed it at ss with a 12.5 ns clock, 0.375 ns uncertainty and its inputs 0.8 ns
+after the clock, once with ``fix`` at 0.8 ns and once at 6.0 ns. The worst
+setup slack into each group of registers was:
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - base, fix at 0.8 ns (ns)
+     - live view, fix at 0.8 ns (ns)
+     - base, fix at 6.0 ns (ns)
+     - live view, fix at 6.0 ns (ns)
+   * - row descriptor
+     - 6.21
+     - 5.98
+     - 3.62
+     - 3.98
+   * - shadows
+     - 6.02
+     - 5.94
+     - 3.44
+     - 3.63
+   * - open, next_row
+     - 6.04
+     - 5.70
+     - 3.74
+     - 3.79
+   * - new registers
+     -
+     - 7.68
+     -
+     - 7.68
+
+With an early ``fix`` the multiplexer on ``choice`` costs up to 0.34 ns. With a
+late ``fix`` the grant path is no slower than in the base revision, and the
+differences come from the mapping.
+
+The revision adds 23 flops: ``stream_priority`` (4) in ``dbf_regs``, and
+``passed`` (8), ``waiting_before`` (4), ``priority_last`` (2),
+``priority_stream`` (2), ``priority_due``, ``granted`` and
+``granted_priority`` in ``dbf_sched``. Synthesized alone with the flow's recipe,
+the new scheduler logic has 199 cells and the register bit 28, buffers at their
+own ports included, against the ECO's limit of 250 added cells. An area mapping
+gives 126 cells for the scheduler logic. Resynthesizing the whole of
+``dbf_sched`` is no measure, because the mapping of the unchanged logic moves by
+more than the change.
+
+Verification
+~~~~~~~~~~~~
+
+The model has the rule under an option (``grant_order`` with ``live_view``).
+Its tests check that with every priority bit clear the grants are the round
+robin's, that one, two and three prioritized streams with every stream of the
+test backlogged pass no stream more than twice running, that the limit holds
+with rows arriving at random while three streams are enabled, and that four
+backlogged streams get the round robin with three passes each.
+
+``make eco-bench`` runs the revision's bench. Its test plan has, for one, two
+and three prioritized streams with every stream waiting, an assertion that no
+waiting stream is passed over more than twice running, and a run with every
+priority bit clear that must repeat the base revision's grants. ``SCTRL`` bit 1
+reads back in the revision, so the register run of the base bench, which expects
+it to read 0, changes with the revision's bench.

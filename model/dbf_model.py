@@ -688,3 +688,55 @@ def picture_output(picture, stream, stats=None):
 
 def new_stats():
     return Counter()
+
+
+# Stream grants
+
+def grant_order(waiting, priority=0, enabled=None, live_view=False):
+    """Stream granted at each row boundary, or None where no stream waits.
+
+    waiting holds one 4-bit mask a boundary of the streams with a row waiting,
+    and priority and enabled are masks of SCTRL bits 1 and 0. enabled defaults
+    to every stream that waits at some boundary. Without live_view the grants
+    are the base revision's round robin.
+    """
+    if enabled is None:
+        enabled = 0
+        for mask in waiting:
+            enabled |= mask
+    last = 3
+    turn = 3
+    passed = [0] * 4
+    grants = []
+    for mask in waiting:
+        order = [(last + 1 + k) % 4 for k in range(4)]
+        grant = next((s for s in order if mask >> s & 1), None)
+        moves_pointer = True
+
+        ready = mask & priority
+        if live_view and ready:
+            candidate = next(s for s in ((turn + 1 + k) % 4 for k in range(4))
+                             if ready >> s & 1)
+            # every other waiting stream keeps its turn within two passes,
+            # counting each enabled stream ahead of it in the round robin
+            ahead = 0
+            safe = True
+            for s in order:
+                if mask >> s & 1 and s != candidate and passed[s] + ahead > 1:
+                    safe = False
+                if (mask | enabled) >> s & 1:
+                    ahead += 1
+            if safe:
+                grant = candidate
+                turn = candidate
+                moves_pointer = False
+
+        if grant is not None and moves_pointer:
+            last = grant
+        for s in range(4):
+            if s == grant or not mask >> s & 1:
+                passed[s] = 0
+            elif grant is not None:
+                passed[s] = min(passed[s] + 1, 3)
+        grants.append(grant)
+    return grants

@@ -471,3 +471,74 @@ def test_case_files_round_trip(tmp_path):
     assert writes[0] == (0x104, 2 << 16)
     assert writes[3] == (0x100, 1)
     assert read_hex(folder / "cfg2.hex", 16) == []
+
+
+# Stream grants
+
+def longest_pass(waiting, grants):
+    """Most grants running that passed over one waiting stream."""
+    run = [0] * 4
+    worst = 0
+    for mask, grant in zip(waiting, grants):
+        for s in range(4):
+            if s == grant or not mask >> s & 1:
+                run[s] = 0
+            else:
+                run[s] += 1
+                worst = max(worst, run[s])
+    return worst
+
+
+def subsets(mask):
+    return [sub for sub in range(1, 16) if sub & mask == sub]
+
+
+def test_grants_round_robin():
+    assert model.grant_order([0b1010, 0b1111, 0b0001, 0, 0b1100]) == [1, 2, 0, None, 2]
+
+
+def test_priority_clear_is_round_robin():
+    rng = np.random.default_rng(11)
+    waiting = [int(mask) for mask in rng.integers(0, 16, 400)]
+    base = model.grant_order(waiting)
+    assert model.grant_order(waiting, live_view=True) == base
+    assert model.grant_order(waiting, priority=0b0101) == base
+
+
+@pytest.mark.parametrize("streams, priority, expected", [
+    (0b0011, 0b0001, [0, 0, 1] * 3),
+    (0b0011, 0b0010, [1, 1, 0] * 3),
+    (0b0011, 0b0011, [0, 1] * 4),
+    (0b0111, 0b0100, [2] + [0, 1, 2] * 3),
+])
+def test_priority_backlogged(streams, priority, expected):
+    grants = model.grant_order([streams] * len(expected), priority=priority,
+                               live_view=True)
+    assert grants == expected
+
+
+@pytest.mark.parametrize("streams", [0b0011, 0b0101, 0b0111, 0b1011, 0b1110])
+def test_priority_keeps_the_pass_limit(streams):
+    waiting = [streams] * 60
+    for priority in subsets(streams):
+        grants = model.grant_order(waiting, priority=priority, live_view=True)
+        assert longest_pass(waiting, grants) <= 2, bin(priority)
+
+
+def test_priority_keeps_the_pass_limit_as_rows_come_and_go():
+    rng = np.random.default_rng(5)
+    for trial in range(300):
+        streams = [0b0111, 0b1011, 0b1101, 0b1110][trial % 4]
+        waiting = [int(mask) & streams for mask in rng.integers(0, 16, 40)]
+        for priority in subsets(streams):
+            grants = model.grant_order(waiting, priority=priority,
+                                       enabled=streams, live_view=True)
+            assert longest_pass(waiting, grants) <= 2
+
+
+def test_four_backlogged_is_round_robin():
+    waiting = [0b1111] * 40
+    for priority in range(16):
+        grants = model.grant_order(waiting, priority=priority, live_view=True)
+        assert grants == [0, 1, 2, 3] * 10
+        assert longest_pass(waiting, grants) == 3
