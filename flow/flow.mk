@@ -47,17 +47,17 @@ global: pdn
 	    -log $(BUILD_DIR)/global.log flow/global_place.tcl
 
 place: global
-	@$(STAGE) $(BUILD_DIR)/place.odb flow/place.tcl $(FLOW_COMMON) constraints/func.sdc \
+	@$(STAGE) $(BUILD_DIR)/place.odb flow/place.tcl flow/scan.tcl $(FLOW_COMMON) constraints/func.sdc \
 	    $(BUILD_DIR)/global.odb -- "$(SETTINGS)" -- \
 	    $(OPENROAD) -log $(BUILD_DIR)/place.log flow/place.tcl
 
 cts: place
-	@$(STAGE) $(BUILD_DIR)/cts.odb flow/cts.tcl scripts/clock_report.tcl $(FLOW_COMMON) constraints/func.sdc \
+	@$(STAGE) $(BUILD_DIR)/cts.odb flow/cts.tcl flow/clock_balance.tcl scripts/clock_report.tcl $(FLOW_COMMON) constraints/func.sdc \
 	    $(BUILD_DIR)/place.odb -- "$(SETTINGS)" -- \
 	    $(OPENROAD) -log $(BUILD_DIR)/cts.log flow/cts.tcl
 
 groute: cts
-	@$(STAGE) $(BUILD_DIR)/groute.odb flow/groute.tcl $(FLOW_COMMON) constraints/func.sdc \
+	@$(STAGE) $(BUILD_DIR)/groute.odb flow/groute.tcl flow/clock_balance.tcl $(FLOW_COMMON) constraints/func.sdc \
 	    $(BUILD_DIR)/cts.odb -- "$(SETTINGS)" -- \
 	    $(OPENROAD) -log $(BUILD_DIR)/groute.log flow/groute.tcl
 
@@ -73,7 +73,7 @@ export REPAIR
 export PYTHON_EXE
 
 repair: route
-	@$(STAGE) $(BUILD_DIR)/final.odb flow/extract.tcl flow/repair.tcl flow/npc.tcl scripts/npc_pairs.py \
+	@$(STAGE) $(BUILD_DIR)/final.odb flow/extract.tcl flow/repair.tcl flow/npc.tcl flow/scan.tcl scripts/npc_pairs.py \
 	    $(FLOW_COMMON) constraints/func.sdc \
 	    $(BUILD_DIR)/routed.odb -- "$(SETTINGS) REPAIR=$(REPAIR)" -- \
 	    sh -c 'STAGE=routed $(OPENROAD) -log $(BUILD_DIR)/extract.log flow/extract.tcl && \

@@ -1,6 +1,7 @@
 # Global routing, antenna repair and repair on routed parasitics
 
 source flow/setup.tcl
+source flow/clock_balance.tcl
 set ::clock_tree_built 1
 load_stage cts
 set_placement_padding -masters $tie_cell -left 1 -right 1
@@ -23,12 +24,29 @@ foreach net [[ord::get_db_block] getNets] {
 # The router's rip-up passes can stop with GRT-0229 (an edge's usage wraps to 65535) on
 # this floorplan, seen on two of seven placements, so the stage then keeps the
 # pattern route of a second call.
-if {[catch {global_route -congestion_iterations 10 -allow_congestion -critical_nets_percentage 0 \
-        -congestion_report_file $build_dir/groute_congestion.rpt -verbose} message]} {
-    puts "groute: rip-up stopped ($message), routing again without it"
-    global_route -congestion_iterations 0 -allow_congestion -critical_nets_percentage 0 \
-        -congestion_report_file $build_dir/groute_congestion.rpt -verbose
+proc route_globally {} {
+    global build_dir
+    if {[catch {global_route -congestion_iterations 10 -allow_congestion -critical_nets_percentage 0 \
+            -congestion_report_file $build_dir/groute_congestion.rpt -verbose} message]} {
+        puts "groute: rip-up stopped ($message), routing again without it"
+        global_route -congestion_iterations 0 -allow_congestion -critical_nets_percentage 0 \
+            -congestion_report_file $build_dir/groute_congestion.rpt -verbose
+    }
+    puts "groute: [clock format [clock seconds] -format %T] routed"
 }
+route_globally
+
+# Gated subtrees again
+# On global-route parasitics the subtrees behind the clock gates read up to 0.56 ns apart
+# (run r10), where the tree stage's placement estimate had them within 0.2 ns, so they are
+# balanced once more here. Buffer insertion stops on global-route parasitics during an
+# incremental route (EST-0104), so each round edits on the placement estimate and routes
+# the whole design again (under a minute).
+estimate_parasitics -global_routing
+set balance_prefix clock_gate_routed
+balance_subtrees {estimate_parasitics -placement} \
+    {detailed_placement; route_globally; estimate_parasitics -global_routing}
+puts "groute: [clock format [clock seconds] -format %T] subtrees balanced"
 
 proc routed_figures {label} {
     set figures {}
@@ -65,12 +83,14 @@ detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/groute_congestion_timing.rpt
 estimate_parasitics -global_routing
 set figures [concat $figures [routed_figures "repaired"]]
+puts "groute: [clock format [clock seconds] -format %T] repaired"
 
 # antennas
 # Diodes go in before detailed routing, so that one detailed route serves them. The
 # macro views carry a gate area on every input, so nets into the banks are judged too.
 repair_antennas -iterations 5 -ratio_margin $antenna_margin -allow_congestion
 check_antennas -report_file $build_dir/groute_antennas.rpt
+puts "groute: [clock format [clock seconds] -format %T] antennas repaired"
 check_placement -verbose
 
 estimate_parasitics -global_routing

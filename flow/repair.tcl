@@ -2,6 +2,7 @@
 
 source flow/setup.tcl
 source flow/npc.tcl
+source flow/scan.tcl
 set ::clock_tree_built 1
 load_stage routed
 set_placement_padding -masters $tie_cell -left 1 -right 1
@@ -63,26 +64,6 @@ proc unlock_cells {} {
     foreach inst [[ord::get_db_block] getInsts] {
         if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
     }
-}
-
-# Stitching joins each scan input to its chain's first flop directly; a buffer at the
-# port gives the port a standard load and the flop a standard slew.
-proc buffer_scan_inputs {} {
-    set block [ord::get_db_block]
-    set buffered 0
-    foreach bterm [$block getBTerms] {
-        if {![string match {scan_in*} [$bterm getName]]} continue
-        set net [$bterm getNet]
-        set loads [$net getITerms]
-        if {[llength $loads] == 1 && [string match {sky130_fd_sc_hd__buf_*} [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
-        set box [$bterm getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
-        set y [expr {[$box yMax] / 1000.0 + 10.0}]
-        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [$net getName] -location [list $x $y] \
-            -buffer_name scan_in_buffer_$buffered -net_name scan_in_wire_$buffered
-        incr buffered
-    }
-    puts "repair: $buffered scan inputs buffered"
 }
 
 # REPAIR=0 keeps the routed database as it is, up to fill.
