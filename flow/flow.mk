@@ -98,11 +98,13 @@ clock-report: repair
 	    CORNER=$$corner ODB=$(BUILD_DIR)/final.odb $(OPENROAD) scripts/clock_report.tcl || exit 1; \
 	done
 
-# hand-off views: GDS, abstract LEF, netlist, and SPEF, Liberty and SDC for each corner,
-# one session a corner
+# hand-off views: GDS, abstract LEF, netlist, pin order, the SDC of each mode, and SPEF
+# and Liberty for each corner, one session a corner
 handoff: gds
 	mkdir -p $(BUILD_DIR)/handoff
 	cp $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.v $(BUILD_DIR)/handoff/
+	ODB=$(BUILD_DIR)/final.odb OUT=$(BUILD_DIR)/handoff/pin_order.csv $(OPENROAD) scripts/pin_order.tcl
+	for mode in func shift; do MODE=$$mode $(OPENROAD) flow/handoff_sdc.tcl || exit 1; done
 	for corner in ss tt ff; do \
 	    CORNER=$$corner $(OPENROAD) -log $(BUILD_DIR)/handoff/$$corner.log flow/handoff.tcl || exit 1; \
 	done

@@ -18,7 +18,6 @@ read_db $build_dir/final.odb
 
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
-write_sdc -no_timestamp $out_dir/dbf_top_$corner.sdc
 
 # The driving cells of the SDC model the block's neighbours in the flow only. A view that
 # kept them would add their delay to every arc at the chip level.
