@@ -1,0 +1,450 @@
+diff --git a/tb/dbf_tb.sv b/tb/dbf_tb.sv
+index f6288d3..f2b3e8b 100644
+--- a/tb/dbf_tb.sv
++++ b/tb/dbf_tb.sv
+@@ -4,7 +4,8 @@
+ // The bench plays upstream for the four streams from the case files in
+ // tests/cases, checks every output beat against the expected beats of its
+ // stream, keeps its own model of the grant order, and drives the resets and
+-// the register file over AXI4-Lite. One plusarg +test=NAME selects the run.
++// the register file over AXI4-Lite. One plusarg +test=NAME selects the run,
++// and +live_view checks the live-view revision instead of the base.
+ module dbf_tb;
+ 
+   localparam int BEAT_DEPTH = 1 << 19;
+@@ -347,6 +348,18 @@ module dbf_tb;
+   int stall_left = 0;
+   longint flush_stall_at = -1;
+ 
++  // Live-view revision, selected by +live_view
++  bit live_view = 1'b0;
++  bit model_on = 1'b0;
++  logic [3:0] stream_mask = 4'hf;
++  logic [3:0] priority_bits = '0;
++  bit priority_used = 1'b0;
++  int passed [4];
++  bit stopped [4];
++  int most_passed = 0;
++  longint judged_cycle = 0;
++  string grant_trace = "";
++
+   // Counts
+   int last_granted = 3;
+   int phase_grants = 0;
+@@ -430,7 +443,7 @@ module dbf_tb;
+       if (addr >= 32'h100 && addr < 32'h180) begin
+         s = int'(addr[6:5]);
+         if (addr[4:0] == 5'h00)
+-          active[s] = data[0];
++          active[s] = data[0] && stream_mask[s];
+         if (addr[4:0] == 5'h04) begin
+           range_base[s] = int'(data[5:0]);
+           range_width[s] = int'(data[22:16]);
+@@ -537,6 +550,7 @@ module dbf_tb;
+     rec_presenting = 1'b0;
+     par_presenting = 1'b0;
+     last_granted = 3;
++    reset_grant_model();
+     region_open = 1'b0;
+     for (int s = 0; s < 4; s++) begin
+       if (!active[s])
+@@ -567,6 +581,138 @@ module dbf_tb;
+     end
+   endfunction
+ 
++  // Grant model of the live-view revision
++
++  int rr_pointer = 3;
++  int turn_pointer = 3;
++
++  function automatic void reset_grant_model();
++    for (int s = 0; s < 4; s++) begin
++      passed[s] = 0;
++      stopped[s] = 1'b0;
++    end
++    rr_pointer = 3;
++    turn_pointer = 3;
++  endfunction
++
++  function automatic int round_robin(int pointer, logic [3:0] waiting);
++    for (int k = 1; k <= 4; k++)
++      if (waiting[(pointer + k) % 4])
++        return (pointer + k) % 4;
++    return -1;
++  endfunction
++
++  // Enabled streams between the round-robin pointer and s
++  function automatic int ahead_of(int s);
++    int count;
++    count = 0;
++    for (int t = 0; t < 4; t++)
++      if (t != s && active[t] && (t - rr_pointer + 3) % 4 < (s - rr_pointer + 3) % 4)
++        count++;
++    return count;
++  endfunction
++
++  // The scheduler decides a few cycles before sched_valid. Where some stream
++  // waited throughout the window, the decision saw every waiting stream, and
++  // a stream that began to wait inside it cannot be placed. Where none did,
++  // the grant came as the first streams began to wait, and it goes by round
++  // robin among them.
++  function automatic bit waiting_at_grant(output logic [3:0] waiting, output bit steady);
++    logic [GRANT_WINDOW:1] history [4];
++    bit all [4];
++    bit any [4];
++    steady = 1'b0;
++    for (int s = 0; s < 4; s++) begin
++      for (int k = 1; k <= GRANT_WINDOW; k++)
++        history[s][k] = ready_history[k][s] && active[s] && !skip_pending[s];
++      all[s] = &history[s];
++      any[s] = |history[s];
++      waiting[s] = any[s];
++      steady |= all[s];
++    end
++    for (int s = 0; s < 4; s++)
++      if (any[s] && !all[s]) begin
++        if (steady)
++          return 1'b0;
++        for (int t = 0; t < 4; t++)
++          if (any[t] && !all[t] && history[t] != history[s])
++            return 1'b0;
++      end
++    return 1'b1;
++  endfunction
++
++  function automatic void judge_grant(int g);
++    logic [3:0] waiting;
++    bit steady;
++    int enabled;
++    int candidate;
++    bit wins;
++    int expected;
++
++    grant_trace = $sformatf("%s %0d", grant_trace, g);
++    judged_cycle = cycle;
++    for (int s = 0; s < 4; s++) begin
++      if (stopped[s])
++        passed[s] = 0;
++      stopped[s] = 1'b0;
++    end
++    if (!waiting_at_grant(waiting, steady)) begin
++      fail($sformatf("rows_ready moved within %0d cycles of the grant of stream %0d, so the grant is not judged",
++                     GRANT_WINDOW, g));
++      rr_pointer = g;
++      return;
++    end
++    if (!waiting[g])
++      return;
++    enabled = 0;
++    for (int s = 0; s < 4; s++)
++      enabled += int'(active[s]);
++
++    // grant order
++    candidate = -1;
++    if (steady)
++      for (int k = 1; k <= 4; k++)
++        if (waiting[(turn_pointer + k) % 4] && priority_bits[(turn_pointer + k) % 4]) begin
++          candidate = (turn_pointer + k) % 4;
++          break;
++        end
++    wins = candidate >= 0;
++    for (int s = 0; s < 4; s++)
++      if (wins && waiting[s] && s != candidate && passed[s] + ahead_of(s) > 1)
++        wins = 1'b0;
++    expected = wins ? candidate : round_robin(rr_pointer, waiting);
++    if (g != expected && wins)
++      fail($sformatf("grant of stream %0d, where the rule grants stream %0d by priority: waiting %b, prioritized %b, passed %0d %0d %0d %0d, round robin at %0d, turn at %0d",
++                     g, expected, waiting, priority_bits, passed[0], passed[1], passed[2], passed[3], rr_pointer, turn_pointer));
++    else if (g != expected)
++      fail($sformatf("grant of stream %0d, where the rule grants stream %0d by round robin: waiting %b, prioritized %b, passed %0d %0d %0d %0d, round robin at %0d, turn at %0d",
++                     g, expected, waiting, priority_bits, passed[0], passed[1], passed[2], passed[3], rr_pointer, turn_pointer));
++    if (wins && g == candidate)
++      turn_pointer = g;
++    else
++      rr_pointer = g;
++
++    // passed-over counts
++    for (int s = 0; s < 4; s++) begin
++      if (s == g || !waiting[s]) begin
++        passed[s] = 0;
++      end else begin
++        passed[s]++;
++        if (passed[s] > most_passed)
++          most_passed = passed[s];
++        // With four streams enabled, round robin alone passes each three times.
++        if (passed[s] > (enabled <= 3 ? 2 : 3))
++          fail($sformatf("stream %0d passed over %0d times running by the grant of stream %0d, %0d streams waiting, prioritized %b",
++                         s, passed[s], g, $countones(waiting), priority_bits));
++      end
++    end
++  endfunction
++
++  function automatic void report_passes();
++    if (model_on)
++      $display("note: most grants a waiting stream was passed over: %0d", most_passed);
++  endfunction
++
+   // Grants
+ 
+   function automatic void take_grant(int g);
+@@ -587,7 +733,7 @@ module dbf_tb;
+     end
+     if (!any[g])
+       fail($sformatf("grant of stream %0d, whose rec_rows_ready was low", g));
+-    if (order_check && last_granted >= 0)
++    if (order_check && last_granted >= 0 && !priority_used)
+       for (int k = 1; k <= 4; k++) begin
+         c = (last_granted + k) % 4;
+         if (c == g)
+@@ -596,6 +742,8 @@ module dbf_tb;
+           fail($sformatf("round robin from stream %0d granted %0d and passed over waiting stream %0d", last_granted, g, c));
+       end
+     last_granted = g;
++    if (model_on)
++      judge_grant(g);
+ 
+     if (!active[g] || rec_row[g] + (queued(rec_queue, g) ? 1 : 0) >= offer_rows[g]) begin
+       fail($sformatf("grant of stream %0d, which has no row waiting", g));
+@@ -818,6 +966,10 @@ module dbf_tb;
+     for (int k = GRANT_WINDOW; k > 0; k--)
+       ready_history[k] = ready_history[k - 1];
+     ready_history[0] = rec_rows_ready;
++    if (model_on && cycle - GRANT_WINDOW > judged_cycle)
++      for (int s = 0; s < 4; s++)
++        if (!(ready_history[GRANT_WINDOW][s] && active[s] && !skip_pending[s]))
++          stopped[s] = 1'b1;
+ 
+     if (!rst_n) begin
+       core_in_reset = 1'b1;
+@@ -1099,12 +1251,37 @@ module dbf_tb;
+ 
+   task automatic write_config(bit second);
+     logic [63:0] line;
++    logic [31:0] data;
++    int s;
+     for (int i = 0; i < CFG_DEPTH; i++) begin
+       line = second ? cfg2_mem[i] : cfg_mem[i];
+       if (line == END_WORD)
+         break;
+-      write_reg(line[43:32], line[31:0]);
++      data = line[31:0];
++      if (line[43:32] >= 12'h100 && line[43:32] < 12'h180) begin
++        s = int'(line[38:37]);
++        if (!stream_mask[s])
++          continue;
++        if (line[36:32] == 5'h00 && live_view)
++          data[1] = priority_bits[s];
++      end
++      write_reg(line[43:32], data);
+     end
++    if (priority_bits != 0)
++      priority_used = 1'b1;
++  endtask
++
++  // Called right after a grant, so the bit is in place long before the
++  // next row boundary.
++  task automatic set_priority(int s, bit on);
++    logic [31:0] status;
++    read_reg(REG_STATUS, status);
++    $display("note: priority of stream %0d turned %0d after %0d grants, picture in progress %b",
++             s, on, phase_grants, status[s]);
++    priority_bits[s] = on;
++    if (on)
++      priority_used = 1'b1;
++    write_reg(REG_SCTRL + 12'(32 * s), {30'd0, on, 1'b1});
+   endtask
+ 
+   // Streams of the next case stay enabled, because a disable can run as a
+@@ -1225,19 +1402,34 @@ module dbf_tb;
+ 
+   // Runs
+ 
++  // In the revision the wide stream is prioritized, and then two
++  // prioritized streams take turns, so every switch goes through the rule.
+   task automatic run_workload();
+     logic [31:0] gap;
+-    start_case("workload", 1'b0);
+-    wait_done();
+-    report_row_counts();
+-    read_reg(REG_MAX_GAP, gap);
++    logic [31:0] wide_gap;
++    int estimate;
++    model_on = live_view;
++    for (int pass = 0; pass < (live_view ? 2 : 1); pass++) begin
++      priority_bits = !live_view ? 4'b0000 : pass == 0 ? 4'b0001 : 4'b0011;
++      start_case(pass == 0 ? "workload" : "adjacent", 1'b0);
++      wait_done();
++      report_row_counts();
++      read_reg(REG_MAX_GAP, gap);
++      if (pass == 0) begin
++        wide_gap = gap;
++        estimate = switch_estimate;
++      end
++      if (live_view)
++        $display("note: prioritized %b, grants%s", priority_bits, grant_trace);
++      grant_trace = "";
++    end
+     $display("FIGURE block_cycles %0.2f", block_cycles);
+     $display("FIGURE switch_idle_cycles %0d", gap);
+-    $display("note: switch idle estimate from the output port %0d", switch_estimate);
+-    if (switch_estimate < 0)
++    $display("note: switch idle estimate from the output port %0d", estimate);
++    if (estimate < 0)
+       fail("no row switch seen at the output port");
+-    else if (int'(gap) > switch_estimate + 2 || int'(gap) + 2 < switch_estimate)
+-      fail($sformatf("MAX_GAP %0d against %0d seen at the ports", gap, switch_estimate));
++    else if (int'(wide_gap) > estimate + 2 || int'(wide_gap) + 2 < estimate)
++      fail($sformatf("MAX_GAP %0d against %0d seen at the ports", wide_gap, estimate));
+     if (block_cycles > 16.0)
+       fail($sformatf("block_cycles %0.2f above 16", block_cycles));
+   endtask
+@@ -1255,14 +1447,99 @@ module dbf_tb;
+     second_config();
+     wait_done();
+     report_row_counts();
++    if (model_on) begin
++      $display("note: %s, streams %b, prioritized %b, grants%s", name, stream_mask, priority_bits, grant_trace);
++      grant_trace = "";
++    end
+   endtask
+ 
++  // In the revision a second pass sets two priority bits. No priority grant
++  // fits while all four streams wait, so the grants stay the round robin's.
+   task automatic run_four();
+-    run_plain("four");
+-    check_max_gap();
+-    for (int s = 0; s < 4; s++)
+-      if (grants_seen[s] != row_count[s])
+-        fail($sformatf("stream %0d got %0d grants for %0d rows", s, grants_seen[s], row_count[s]));
++    model_on = live_view;
++    for (int pass = 0; pass < (live_view ? 2 : 1); pass++) begin
++      priority_bits = pass == 0 ? 4'b0000 : 4'b0101;
++      run_plain("four");
++      check_max_gap();
++      for (int s = 0; s < 4; s++)
++        if (grants_seen[s] != row_count[s])
++          fail($sformatf("stream %0d got %0d grants for %0d rows", s, grants_seen[s], row_count[s]));
++    end
++  endtask
++
++  // Live-view runs
++
++  task automatic wait_grants(int count);
++    while (phase_grants < count)
++      @(clk_edge);
++  endtask
++
++  // Each phase runs the mixed case with some of its streams. One stream may
++  // have its priority set and cleared after given grants, and one may stop
++  // waiting for three grants, from the start or once it has had the given
++  // number of grants and has been passed over.
++  task automatic run_priority();
++    logic [3:0] streams [$];
++    logic [3:0] prioritized [$];
++    int changed [$];
++    int set_at [$];
++    int clear_at [$];
++    int held [$];
++    int held_after [$];
++    int seen;
++
++    if (!live_view)
++      stop({"test ", test_name, " needs +live_view"});
++    model_on = 1'b1;
++    case (test_name)
++      "prio_levels": begin
++        streams = '{4'b1011, 4'b1010, 4'b1011, 4'b1001, 4'b1011};
++        prioritized = '{4'b1000, 4'b0010, 4'b0011, 4'b1001, 4'b1011};
++        changed = '{-1, -1, -1, -1, -1};
++        held = '{-1, -1, -1, -1, -1};
++      end
++      "prio_toggle": begin
++        streams = '{4'b1010, 4'b1011};
++        prioritized = '{4'b0000, 4'b0000};
++        changed = '{3, 0};
++        set_at = '{3, 4};
++        clear_at = '{7, 10};
++        held = '{-1, -1};
++      end
++      default: begin
++        streams = '{4'b1011, 4'b1101, 4'b1011};
++        prioritized = '{4'b0010, 4'b0100, 4'b0001};
++        changed = '{-1, -1, -1};
++        held = '{1, -1, 1};
++        held_after = '{2, 0, 0};
++      end
++    endcase
++
++    foreach (streams[i]) begin
++      stream_mask = streams[i];
++      priority_bits = prioritized[i];
++      start_case("mixed", 1'b0);
++      if (changed[i] >= 0)
++        for (int step = 0; step < 2; step++) begin
++          wait_grants(step == 0 ? set_at[i] : clear_at[i]);
++          set_priority(changed[i], step == 0);
++        end
++      if (held[i] >= 0) begin
++        while (held_after[i] > 0 && !(grants_seen[held[i]] >= held_after[i] && passed[held[i]] >= 1))
++          @(clk_edge);
++        hold[held[i]] = 1'b1;
++        $display("note: stream %0d held back after %0d grants of the phase, passed over %0d times",
++                 held[i], phase_grants, passed[held[i]]);
++        seen = phase_grants;
++        wait_grants(seen + 3);
++        hold[held[i]] = 1'b0;
++      end
++      wait_done();
++      report_row_counts();
++      $display("note: streams %b, prioritized %b, grants%s", streams[i], prioritized[i], grant_trace);
++      grant_trace = "";
++    end
++    stream_mask = 4'hf;
+   endtask
+ 
+   task automatic run_stall();
+@@ -1584,7 +1861,7 @@ module dbf_tb;
+       expect_reg(REG_SRANGE + 12'(32 * s), 32'hffff_ffff, 32'h007f_003f);
+       expect_reg(REG_SPIC + 12'(32 * s), 32'hffff_ffff, 32'h01ff_01ff);
+       expect_reg(REG_SCHROMA + 12'(32 * s), 32'hffff_ffff, 32'h0000_1f1f);
+-      expect_reg(REG_SCTRL + 12'(32 * s), 32'hffff_ffff, 32'h0);
++      expect_reg(REG_SCTRL + 12'(32 * s), 32'hffff_ffff, live_view ? 32'h2 : 32'h0);
+       write_reg(REG_SRANGE + 12'(32 * s), 32'h0012_0025);
+       expect_reg(REG_SRANGE + 12'(32 * s), 32'hffff_ffff, 32'h0012_0025);
+     end
+@@ -1720,6 +1997,7 @@ module dbf_tb;
+     // With test_mode high the synchronisers are bypassed, so both domains must
+     // follow the reset pins: reset values at once, and answers right after.
+     write_reg(REG_IRQ_ENABLE, 32'h0000_0fff);
++    write_reg(REG_SCTRL + 12'h40, 32'h2);
+     test_mode <= 1'b1;
+     @(cfg_edge);
+     rst_n <= 1'b0;
+@@ -1730,6 +2008,7 @@ module dbf_tb;
+     cfg_rst_n <= 1'b1;
+     @(cfg_edge);
+     expect_reg(REG_IRQ_ENABLE, 32'hffff_ffff, 32'h0);
++    expect_reg(REG_SCTRL + 12'h40, 32'hffff_ffff, 32'h0);
+     expect_reg(REG_ID, 32'hffff_ffff, ID_VALUE);
+     expect_reg(REG_BLOCKS, 32'hffff_ffff, 32'h0);
+     read_reg(REG_IDLE, old_value);
+@@ -1753,6 +2032,8 @@ module dbf_tb;
+     for (int k = 0; k <= GRANT_WINDOW; k++)
+       ready_history[k] = '0;
+     void'($value$plusargs("test=%s", test_name));
++    live_view = $test$plusargs("live_view");
++    reset_grant_model();
+     if ($value$plusargs("seed=%d", seed))
+       void'($urandom(seed));
+     cycle_limit = 2_000_000;
+@@ -1776,8 +2057,10 @@ module dbf_tb;
+       "errors": run_errors();
+       "grant": run_grant();
+       "regs": run_regs();
++      "prio_levels", "prio_toggle", "prio_stop": run_priority();
+       default: stop({"unknown test ", test_name});
+     endcase
++    report_passes();
+     $display("note: %0d cycles, %0d grants, %0d sample beats in, %0d beats out",
+              cycle, total_grants, total_rec_beats, total_out_beats);
+     if (errors != 0)
