@@ -52,9 +52,11 @@ the row gives the one in this design. The bench runs are named by their
        gave all 40 grants to stream 0 when stream 0 had priority and all four
        streams were waiting.
      - The count of grants running to prioritized streams proposed for the
-       plan still fails (row E). The revision will count passes per stream
-       instead, as row E gives.
-     - not covered yet
+       plan still fails (row E). The revision counts passes per stream
+       instead, as row E gives, and moves the round-robin pointer only on its
+       own grants.
+     - live-view revision: prio_levels, four (every bit clear against the
+       base order)
    * - R4
      - high
      - Port 0's ``clk0``, ``csb0``, ``web0`` and ``addr0[8:2]`` are on the
@@ -187,14 +189,16 @@ the row gives the one in this design. The bench runs are named by their
        streams, one round-robin grant among the others) grants 0, 1, 2, 0, 1,
        3, so stream 3 is passed over five times running where the requirement
        allows two.
-     - The live-view revision is not built yet. It will count, for each
-       waiting stream, the grants that have passed it over since its own last
-       grant. A prioritized stream wins only if every other waiting stream
-       stays within its limit after that grant, and round robin decides
-       otherwise. With four streams backlogged, round robin alone passes each
-       one over three times running, so the meaning of the limit in that case
-       is referred to the block owner.
-     - not covered yet
+     - The live-view revision counts, for each stream, the grants that have
+       passed it over while it waited. A prioritized stream wins only if every
+       other stream that waits, or is enabled ahead of it in round-robin order,
+       stays within two after that grant, and round robin decides otherwise
+       (Interface, section Live-view revision). The decision is registered a
+       cycle ahead of the grant. With four streams backlogged, round robin
+       alone passes each one over three times running, so the meaning of the
+       limit in that case is referred to the block owner.
+     - live-view revision: prio_levels, prio_toggle, prio_stop, workload,
+       four
    * - F
      - medium
      - The plan loaded the chroma QP offsets at every grant, so a write during

@@ -105,6 +105,13 @@ south, north and south pins from west to east.
      - the first gap of the south row
      - 18
 
+The file ``doc/pin_order.csv`` is generated from the final database by
+``scripts/pin_order.tcl`` and lists every pin with its edge, its order along the
+edge (west to east on the north and south edges, south to north on the west and
+east edges), its layer and the centre of its shape. The supply pins appear once
+for every strap end. Both revisions have the same pin order, which their sign-off
+configurations check.
+
 For example, the northern group on the west edge runs from ``par_data[0]``
 to ``par_data[31]``, then ``par_ready``, ``par_tag[0]`` to ``par_tag[6]``,
 ``par_valid``, ``sched_stream[0]``, ``sched_stream[1]`` and ``sched_valid``.
@@ -179,8 +186,10 @@ Hand-off views
    * - SPEF
      - extracted parasitics at minimum, nominal and maximum RC
    * - SDC
-     - the functional constraints as written after the clock tree, one file
-       for each corner; the shift mode's are ``constraints/shift.sdc``
+     - the constraints of the functional and the shift mode, as written after
+       the clock tree with the clocks propagated
+   * - pin order
+     - ``pin_order.csv``, the same as ``doc/pin_order.csv``
 
 The kit gives the SRAM macros a typical view only. The slow and fast corners
 take it with a 10% derate each way, so every figure whose path passes through
@@ -205,3 +214,19 @@ data, and without the protection signals. The register map is given in
 Interface, section Registers. Unused addresses read 0 and every response is
 OKAY. ``irq`` is a level on ``cfg_clk``, high while any enabled interrupt
 status bit is set.
+
+Live-view revision
+------------------
+
+The block is delivered in two revisions with the same outline, pins, pin order,
+clock tree and scan chains. The base revision grants CTU rows by round robin.
+The live-view revision adds the priority bit of each stream (``SCTRL`` bit 1,
+reserved and read as 0 in the base revision) and grants a prioritized stream
+first at a row boundary, as long as no other waiting stream is passed over more
+than twice running (Interface, section Live-view revision). With every priority
+bit clear it grants exactly as the base revision does, so software written for
+the base runs unchanged. The revision is built as a functional ECO on the base
+revision's routed database: only the scheduler's grant logic and the register
+bit change, and their new flops sit on existing clock leaves and scan chains.
+Both revisions are handed off with the same set of views.
+
