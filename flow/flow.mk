@@ -57,9 +57,11 @@ cts: place
 	    $(OPENROAD) -log $(BUILD_DIR)/cts.log flow/cts.tcl
 
 groute: cts
-	@$(STAGE) $(BUILD_DIR)/groute.odb flow/groute.tcl flow/clock_balance.tcl $(FLOW_COMMON) constraints/func.sdc \
+	@$(STAGE) $(BUILD_DIR)/groute.odb flow/groute.tcl flow/groute_clocks.tcl flow/groute_common.tcl \
+	    flow/clock_balance.tcl $(FLOW_COMMON) constraints/func.sdc \
 	    $(BUILD_DIR)/cts.odb -- "$(SETTINGS)" -- \
-	    $(OPENROAD) -log $(BUILD_DIR)/groute.log flow/groute.tcl
+	    sh -c '$(OPENROAD) -log $(BUILD_DIR)/groute_clocks.log flow/groute_clocks.tcl && \
+	    $(OPENROAD) -log $(BUILD_DIR)/groute.log flow/groute.tcl'
 
 route: groute
 	@$(STAGE) $(BUILD_DIR)/routed.odb flow/droute.tcl $(FLOW_COMMON) constraints/func.sdc \

@@ -1,52 +1,10 @@
 # Global routing, antenna repair and repair on routed parasitics
 
 source flow/setup.tcl
-source flow/clock_balance.tcl
 set ::clock_tree_built 1
-load_stage cts
-set_placement_padding -masters $tie_cell -left 1 -right 1
-
-foreach {layer adjustment} $route_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-
-# Clock nets route at the default width and spacing. The tree's wider rule costs tracks
-# that this floorplan does not have, and the router drops it net by net anyway, each time
-# rerouting from the start.
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
-}
-
-# The routing demand of this floorplan exceeds its capacity (run r05: 398,000 overflowing
-# track segments before rip-up), so the stage keeps the congested routes, writes the
-# overflow into its log and lets detailed routing show the damage. Timing-driven
-# rerouting is off, because each of its passes stalled for over ten minutes there.
-# The router's rip-up passes can stop with GRT-0229 (an edge's usage wraps to 65535) on
-# this floorplan, seen on two of seven placements, so the stage then keeps the
-# pattern route of a second call.
-proc route_globally {} {
-    global build_dir
-    if {[catch {global_route -congestion_iterations 10 -allow_congestion -critical_nets_percentage 0 \
-            -congestion_report_file $build_dir/groute_congestion.rpt -verbose} message]} {
-        puts "groute: rip-up stopped ($message), routing again without it"
-        global_route -congestion_iterations 0 -allow_congestion -critical_nets_percentage 0 \
-            -congestion_report_file $build_dir/groute_congestion.rpt -verbose
-    }
-    puts "groute: [clock format [clock seconds] -format %T] routed"
-}
+load_stage cts_routed
+source flow/groute_common.tcl
 route_globally
-
-# Gated subtrees again
-# On global-route parasitics the subtrees behind the clock gates read up to 0.56 ns apart
-# (run r10), where the tree stage's placement estimate had them within 0.2 ns, so they are
-# balanced once more here. Buffer insertion stops on global-route parasitics during an
-# incremental route (EST-0104), so each round edits on the placement estimate and routes
-# the whole design again (under a minute).
-estimate_parasitics -global_routing
-set balance_prefix clock_gate_routed
-balance_subtrees {estimate_parasitics -placement} \
-    {detailed_placement; route_globally; estimate_parasitics -global_routing}
-puts "groute: [clock format [clock seconds] -format %T] subtrees balanced"
 
 proc routed_figures {label} {
     set figures {}
