@@ -20,3 +20,10 @@ eco-src: cases-big
 
 eco-bench: eco-src
 	$(SIGNOFF) run signoff/dbf_eco.toml --only lock,design,bench --out build/signoff/eco-bench
+
+# The revision's netlist, synthesized from the patched copy by the base's own script
+ECO_BUILD := $(patsubst %/src,%/dbf,$(ECO_SRC))
+
+.PHONY: eco-synth
+eco-synth: eco-src
+	$(MAKE) synth BUILD_DIR=$(ECO_BUILD) DESIGN_JSON=$(ECO_SRC)/design.json

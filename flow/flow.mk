@@ -75,11 +75,13 @@ export REPAIR
 export PYTHON_EXE
 
 repair: route
-	@$(STAGE) $(BUILD_DIR)/final.odb flow/extract.tcl flow/repair.tcl flow/npc.tcl flow/scan.tcl scripts/npc_pairs.py \
-	    $(FLOW_COMMON) constraints/func.sdc \
+	@$(STAGE) $(BUILD_DIR)/final.odb flow/extract.tcl flow/repair.tcl flow/incremental.tcl flow/npc.tcl \
+	    flow/scan.tcl scripts/npc_pairs.py $(FLOW_COMMON) constraints/func.sdc \
 	    $(BUILD_DIR)/routed.odb -- "$(SETTINGS) REPAIR=$(REPAIR)" -- \
 	    sh -c 'STAGE=routed $(OPENROAD) -log $(BUILD_DIR)/extract.log flow/extract.tcl && \
-	    $(OPENROAD) -log $(BUILD_DIR)/repair.log flow/repair.tcl'
+	    ROUND=1 $(OPENROAD) -log $(BUILD_DIR)/repair1.log flow/repair.tcl && \
+	    STAGE=repaired $(OPENROAD) -log $(BUILD_DIR)/extract2.log flow/extract.tcl && \
+	    ROUND=2 $(OPENROAD) -log $(BUILD_DIR)/repair2.log flow/repair.tcl'
 
 KIT_REF ?= $(PDK_ROOT)/sky130A/libs.ref
 SRAM_MASTERS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
