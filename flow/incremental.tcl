@@ -1,10 +1,4 @@
 # Incremental placement and routing round on a routed database
-#
-#   incremental_begin $work
-#   (edits: repair_design, repair_timing, insert_buffer, netlist patches)
-#   incremental_end $work ?cells free to move?
-#
-# The procs use the session of flow/setup.tcl and write their reports into $work.
 
 proc incremental_cell_state {inst} {
     return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
@@ -47,8 +41,7 @@ proc incremental_unroute {names} {
     return $count
 }
 
-# Markers of the router's own checker on the whole database, as a dict from
-# "type, sources, box" to the signal nets that the marker names.
+# router's checker on the whole database, marker to its nets
 proc incremental_check {path} {
     drt::check_drc -output_file $path
     set markers [dict create]
@@ -71,7 +64,7 @@ proc incremental_check {path} {
     return $markers
 }
 
-# Markers that the check of incremental_begin did not have.
+# markers that the database did not have before the edit
 proc incremental_new_markers {path} {
     global incremental
     set baseline [dict get $incremental markers]
@@ -110,10 +103,10 @@ proc incremental_detailed_route {work name passes} {
     error "incremental: $name did not finish after $attempt attempts"
 }
 
-# The router's count can stay flat for many passes on markers that its own workers no
-# longer see, while the written wires are clean (run r10, 40 hold buffers: 337 left from
-# the fourth pass on, none in the database). The database is checked instead, and the
-# nets of any marker that is really there are routed again.
+# The router's own count is not the result. It keeps markers whose wires it has since
+# moved, and carries them into the next route of the session (run r10's repair: 10,121
+# after every one of three routes, none of them in the database). The written database
+# is checked instead, and the nets of any violation that is really there are routed again.
 proc incremental_route {work name passes} {
     incremental_detailed_route $work $name $passes
     for {set round 0} {$round < 2} {incr round} {
@@ -132,8 +125,7 @@ proc incremental_begin {work} {
     global incremental
     set block [ord::get_db_block]
 
-    # Filler is taken out, so that legalisation can use its sites. The caller places
-    # it again after the round.
+    # Filler goes, so that legalisation can use its sites. The caller places it again.
     set fill 0
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getType] eq "CORE_SPACER"} { incr fill }
@@ -207,8 +199,8 @@ proc incremental_end {work {free {}}} {
     }
     incremental_unroute [dict keys $names]
 
-    # Wires of untouched nets can run where a moved or resized cell has landed (run r09:
-    # two resized flops under the met1 of neighbouring nets). Those nets are routed again too.
+    # Untouched nets can have met1 where a resized or moved cell has now landed (run r10's
+    # repair: 19 nets, 73 shorts and spacing faults). Those nets are routed again too.
     set markers [incremental_new_markers $work/incremental_placed_check.rpt]
     set crossing [incremental_unroute [lsort -unique [concat {*}[dict values $markers]]]]
     puts "incremental: [dict size $markers] violations after legalisation, $crossing more nets routed again"
