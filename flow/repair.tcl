@@ -82,7 +82,7 @@ if {$round == 1} {
     set report [open $build_dir/repaired.rpt w]
     puts $report [join $figures \n]
     close $report
-    return
+    exit
 }
 
 # fill
