@@ -119,3 +119,13 @@ that involves a macro is an estimate.
      - 0 (router)
      - 970,630 (29.9% utilization)
      - r10-repaired.rst
+   * - r11
+     - frozen RTL with the reset copy; tree, bank buffers and incremental repair
+     - first incremental repair round (second round, GDS and sign-off not run)
+     - -0.374 (flow extraction, test pins held at 0; -0.076 after repair on global-route parasitics)
+     - -3.5
+     - +0.130 (ss), +0.030 (ff)
+     - 111 segments (36.9% of capacity)
+     - 0 in the database (router's check)
+     - 940,139 after global routing (28.97% utilization)
+     - r11-clocks-and-banks.rst

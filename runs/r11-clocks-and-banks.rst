@@ -1,0 +1,203 @@
+r11: clock tree, bank buffers and incremental repair
+====================================================
+
+Run r10 left four classes open in sign-off: setup at ss, clock pin slew,
+electrical limits at the SRAM pins and four antenna nets, and its repair stage
+routed the whole design three times. This run takes the same netlist through
+the flow with the fixes of each class at its cause.
+
+Commits: RTL of ``37ed521``; synthesis to global placement unchanged from
+``e6f0f21`` (the global placement repeats r10's exactly, -1.993 ns); placement
+to global routing of ``379907e``; detailed routing of ``379907e``; repair of
+the commit that adds this record. All stages on 8 threads (global placement on
+4).
+
+Causes and fixes
+----------------
+
+Clock tree. On r10's routed database the registers behind each clock gate
+arrived together, but the gated subtrees did not arrive together: the ungated
+registers at 5.79 ns mean at ss, the window gate's 1,280 registers at 6.65 ns,
+the luma filter's first stage at 6.35 ns. The tree stage had balanced the
+subtrees on placement estimates taken before legalisation, where they read
+within 0.2 ns, and it could only delay early subtrees, never speed up late ones.
+On global-route parasitics of the same database they already read 5.51 to
+6.16 ns. The tree stage now legalises before each measurement, takes a late
+gate's clock from one level further up the tree, and the global-routing stage
+balances the subtrees again on global-route parasitics, in a session of its
+own (database edits left the estimator stale for ``repair_design``, EST-0104).
+The builder also hung two or three banks on one delay buffer, on nets up to
+1,811 um long with 22 diodes, and left a few registers on long trunk nets,
+where the worst clock pin of r10 sat (581 um, 245 ps at tt). Each bank's clock
+pin now gets a buffer of its own beside the pin (taking its input a level up
+where that made the bank late), and registers on trunk nets longer than
+300 um get a leaf buffer for each group within 100 um.
+
+Bank pins. r10's worst slew (``din0`` at 2.374 ns) and capacitance misses
+(``dout0`` at 32 fF) sat on SRAM pins at the end of nets up to 900 um long.
+Every connected data, address and control pin of the nine banks now gets a
+buffer just outside the bank's halo at placement (678 pins), so a standard
+cell drives each long wire.
+
+Setup. r10's worst path (SAO ``select[2]`` to ``beat_data[24]``, -0.354 ns)
+spent 1.44 ns in a flop driving 203 fF and 1.71 ns in a ``nand4_4`` driving
+241 fF at a 2.1 ns slew, the same net that failed the capacitance limit. The
+repair had run before the last route of the whole design, so the fix is in
+the repair stage: repair on the routed database's own parasitics in
+incremental rounds, with ``repair_design`` in the last one.
+
+Repair stage. The route of only the changed nets had stopped at about 3,300
+violations in r09 and r10. Trials on r10's routed database found three things
+(``flow/incremental.tcl``):
+
+- DRT-1231 comes with no edit at all: a global route started and ended
+  incrementally and a detailed route stop in pass 0 on
+  ``filter.seq.compute_done$_DFFE_PN0P_/RESET_B``, whose met1 wire ends on the
+  pin at the edge of one of the router's windows while the pin's only access
+  point lies in the next. Routing that one net again cures it, so the round
+  retries with the named pin's net unrouted.
+- The plateau is mostly stale: the router keeps markers in its count, and in
+  the next route of the same session, that the written wires no longer have.
+  From the plateau on a pass costs no time and no wire changes. On r09's
+  archived result the router said 3,353 and its own checker on the database
+  (``drt::check_drc``) found 24, none against the supply nets. The round
+  therefore judges each route by that check of the database.
+- The real faults are untouched wires under moved or resized cells (r09: 24
+  met1 shorts at two resized flops that moved). After legalisation the round
+  checks the database and routes those nets again too.
+
+On r10's full repair (201 new, 342 resized, 3 moved cells, 1,613 nets routed
+again, 95 minutes on 4 threads) the round ended with no fault in the database
+and no antenna net; sign-off's routing check passed and its setup read
+-0.477 ns against the flow extraction's -0.474 ns. That is 0.12 ns worse than
+r10's route of the whole design, because some rerouted nets detour (the worst
+path's net read 0.109 pF against 0.059 pF), so a second round repairs on the
+first round's own parasitics.
+
+Synthesis to global routing
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r10
+     - r11
+   * - setup WNS after placement repair (ns)
+     - +0.030
+     - +0.075 (678 bank pins and 8 scan inputs buffered)
+   * - setup WNS / hold at ff after the tree (ns)
+     - -0.024 / -0.003
+     - +0.009 / +0.014
+   * - clk registers at the tree stage, estimate at ss: mean / skew (ns)
+     - 5.781 / 0.806
+     - 5.734 / 0.655
+   * - SRAM clock pins, estimate at ss: spread around the register mean (ns)
+     - -0.64 to +0.03
+     - +0.01 to +0.32
+   * - gated subtree means on global-route parasitics (ns)
+     - 5.51 to 6.16
+     - 5.43 to 5.75
+   * - global routing after the stage
+     - 124 overflowing edges
+     - 111 overflowing edges (94 on met3), kept
+   * - setup on global-route parasitics, before / after repair (ns)
+     - -1.847 / -0.154
+     - -1.641 / -0.076 (hold +0.031 at ff)
+   * - global-routing stage
+     - not timed
+     - 13 minutes
+
+Detailed routing
+----------------
+
+Clean after ten passes::
+
+    104759  64231  59640  11079  1963  318  84  14  14  0
+
+386 nets over the antenna ratio; the first round's diodes took them to 58,
+routed clean after 14 passes::
+
+    54802  26047  22985  6200  1674  708  211  83  55  55  19  8  8  0
+
+Two antenna rounds followed in the router's session: 58 nets took diodes and
+15 stayed over the ratio. The stage took 103 minutes on 8 threads, beside other
+work.
+
+Repair, first round
+-------------------
+
+Extracted parasitics of the routed database read setup -0.953 ns (TNS
+-58.5 ns) at ss and hold +0.011 ns at ff (r10: -1.222 ns and -0.043 ns). The
+round repaired 122 slew and capacitance misses, took setup to +0.051 ns against
+its 0.05 ns margin (218 cells sized up, 4 clones, 13 pin swaps) and inserted 33
+hold buffers; legalisation moved 3 cells out of npc.2 abutments. The
+incremental route then worked on 1,030 nets (46 new cells, 310 resized,
+3 moved)::
+
+    incremental: 64 violations after legalisation, 19 more nets routed again
+    incremental: DRT-1231 on {filter.seq.compute_done$_DFFE_PN0P_/RESET_B}, net23936 routed again
+    incremental: incremental attempt 1, violations by pass: 25112 13451 12541 9567 8877 8579 8425 8275 8267 8258 8207
+    incremental: incremental, 31 violations in the database
+    incremental: incremental, 5 nets of those violations routed again
+    incremental: incremental, 0 violations in the database
+
+Two antenna rounds took 33 nets to 8 and then to one, each route checked
+clean in the database. The round took 72 minutes on 8 threads, against 111
+for r10's three routes of the whole design.
+
+The round's session then stopped on a ``return`` outside a procedure, after
+``repaired.odb`` was written; commit ``70a12af`` ends it with ``exit``. The
+second round, fill, the final database, the GDS and sign-off were not run in
+this session. The figures below come from a session of its own on
+``repaired.odb`` with the flow's extraction, which read within 3 ps of
+sign-off's on r10's database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r10 final, sign-off
+     - r11 after the first repair round, flow extraction
+   * - setup at ss, ``scan_en`` and ``test_mode`` held at 0 (ns)
+     - -0.354 (TNS -4.2)
+     - -0.374 (TNS -3.5)
+   * - setup at ss with the test pins free (ns)
+     - not read
+     - -0.847, ``scan_en`` to the select clock gate's SCE; not a path of
+       either sign-off mode
+   * - hold, ss / ff (ns)
+     - +0.098 / +0.014
+     - +0.130 / +0.030
+   * - clk registers at ss, mean / skew (ns)
+     - 6.054 / 1.228
+     - 5.978 / 0.904
+   * - SRAM clock pins at ss, mean (ns)
+     - 5.727
+     - 6.036
+   * - cfg_clk registers at ss, mean / skew (ns)
+     - 6.145 / 0.506
+     - 6.132 / 0.247
+   * - register clock pin slew, worst at ss (ns)
+     - not read at ss (245 ps at tt)
+     - 0.333 (``luma_filter.first[41]``, a leaf net of 780 um)
+   * - slew / capacitance misses at ss
+     - 82 / 17
+     - 83 / 11
+   * - nets over the antenna ratio
+     - 4
+     - 1
+
+What this run shows, and what it does not:
+
+- The incremental round works on this block at full size, and the repair
+  stage no longer routes the whole design.
+- The clock skew at ss fell by 0.32 ns, and the SRAMs now arrive with the
+  registers instead of 0.33 ns ahead. The worst register clock pin is a leaf
+  of the luma filter's first stage whose registers lie 780 um apart; the tree
+  builder made that cluster, and clock pin slew at tt was not measured.
+- The bank buffers did not clear the slew misses: ``luma_bank[0]/din0[9]``
+  still reads 1.71 ns, and most misses are on long nets of buffers and diodes
+  that the second round's ``repair_design`` is meant to repair. That round was
+  not run.
+- Setup at ss is where r10 ended. The worst func path was not read.

@@ -9,8 +9,9 @@ SRAM macros, an AXI4-Lite register file on a 40 MHz configuration clock, and ful
 
 ![run r10 after detailed routing, before the repair stage](runs/r10-repaired.png)
 
-The design is **not signed off**. Its layout is routed clean on an outline
-sized for 30% utilization, because no arrangement at the specified 48% routed.
+The design is **not signed off**, and not at the specified 48% utilization.
+Its layout is routed clean on an outline sized for 30% utilization, because no
+arrangement at the specified 48% routed.
 Its whole `signoff run` passes DRC, LVS, the RTL comparison, hold and 21 other
 groups, and stays open on setup at ss, four antenna nets, electrical limits and
 clock pin slew. The figures below come from run r10 (RTL of commit `37ed521`,
@@ -50,11 +51,15 @@ Timing that involves the SRAMs rests on the kit's typical-only view, derated by
 ## Running
 
 The test command is `make ci`, which `.ci/run` calls after installing what it uses.
-It runs the model's tests, writes the test cases, runs `signoff run --only
-lock,design,bench,mutants,coverage`, the four-state simulation with its
-self-test, the flow through global placement with `signoff run --early`, the
-scan shift simulation and the floorplan check on the placed database, and the
-self-tests of the floorplan check, the trace match and the npc.2 pair judge.
+It writes the test cases and then runs three parts side by side: the model's
+tests with `signoff run --only lock,design,bench,mutants,coverage`; the flow
+through global placement with `signoff run --early`, the scan shift simulation
+and the floorplan check on the placed database; and the four-state simulation
+with the self-tests of our own checks (four-state run, trace match, npc.2 pair
+judge). A clean clone with an empty HOME passed it in 36 minutes on this
+machine while a detailed route ran beside it. Global placement alone takes 19
+to 25 minutes of that on its four threads (its result follows the thread
+count), so the 20-minute aim is not met.
 
 | command | what it does |
 |---|---|
@@ -62,18 +67,21 @@ self-tests of the floorplan check, the trace match and the npc.2 pair judge.
 | `make bench` | the testbench's twelve runs through `signoff run --only lock,design,bench` |
 | `make place` | synthesis, floorplan, power grid, placement into `build/dbf/` |
 | `make cts` | clock trees with subtree and clock balancing, repair |
-| `make groute` | global routing, repair on global-route parasitics, antenna diodes |
+| `make groute` | global routing, the gated clock subtrees balanced again on its parasitics, repair, antenna diodes |
 | `make route` | detailed routing, up to sixteen passes, then two rounds of antenna repair and routing again |
-| `make repair` | scan input buffers, repair on extracted parasitics, cells moved out of npc.2 abutments, every net routed again from the guides with two antenna rounds, fill, and the final database, DEF and netlist (`REPAIR=0` keeps the routed database up to fill) |
+| `make repair` | two incremental rounds on extracted parasitics: repair, cells moved out of npc.2 abutments, only the touched nets routed again and checked in the database, antenna rounds; then fill and the final database, DEF and netlist (`REPAIR=0` keeps the routed database up to fill) |
 | `make gds` | the GDS streamed from the final database |
-| `make handoff` | GDS, netlist, abstract LEF, and SPEF, Liberty and SDC for each corner, one session a corner |
+| `make handoff` | GDS, netlist, abstract LEF, pin order, the SDC of both modes, and SPEF and Liberty for each corner, one session a corner |
+| `make eco-src` | the live-view revision's sources: the frozen ones with `eco/*.patch` applied, in `build/eco/src/` |
+| `make eco-bench` | the live-view revision's twelve bench runs through `signoff run signoff/dbf_eco.toml --only lock,design,bench` |
+| `make eco-synth` | the live-view revision's netlist, by the base's synthesis script |
 | `make clock-report` | insertion delay and skew of both clocks at ss, tt and ff |
 | `make scan-sim` | the scan shift simulation of a placed or routed database (`SCAN_ODB=...`) |
 | `make xprop` | the four-state simulation of the RTL in Icarus |
 | `make check-floorplan` | the project's floorplan and scan target check on the placed database |
 | `make npc-selftest` | the self-test of `scripts/npc_pairs.py`, which judges abutting cells against npc.2 |
 | `make picture` | a small PNG of the placed (or a named) database |
-| `make trace-match` | the output trace of the RTL against the frozen RTL's |
+| `make trace-match` | the output trace of the RTL against the frozen RTL's and the single-cycle plain form's |
 | `make signoff` | the layout to GDS, every sign-off check, and our own checks |
 
 Each flow stage saves its database in `build/dbf/` and is redone only when the
@@ -102,49 +110,56 @@ count at 4 mW), gate-level simulation, IR drop, exceptions, constrained, sdc,
 routing, macros, LVS, mutants, the RTL comparison, DRC and goals. The hand-off
 views (`make handoff`) were built from the final database of r10: GDS,
 netlist, abstract LEF, and SPEF, Liberty and SDC at ss, tt and ff, one session
-a corner.
+a corner. The hand-off now also writes the pin order (`scripts/pin_order.tcl`)
+and the SDC of both modes.
+
+Also closed: `make trace-match` compares with both the frozen RTL and the
+single-cycle plain form, and both are equal; the repair stage repairs the
+routed database in incremental rounds and routes again only the touched nets
+(runs/r11, `flow/incremental.tcl`); and the live-view revision's sources,
+bench and sign-off configuration (`eco/`, `signoff/dbf_eco.toml`) are in.
 
 Open, with figures in `signoff/pending` and the run records:
 
-- Utilization. At 48% global routing overflowed with three arrangements of the
-  banks and with a netlist of 26% fewer cells (runs r05 to r07). Two rows of four
-  banks along the long edges route, but four banks and three gaps need the width
-  of the outline for 30% at 1.6:1, a die 28% larger than at 48%. Whether the
-  target stays at this cell count is the block owner's call.
-- Setup at ss: -0.354 ns on 35 endpoints (TNS -4.2 ns), the SAO's select
-  registers to the output beat register. The repair on the routed database's
-  extracted parasitics reached -0.054 ns in the flow; the route of the whole
-  design that follows it lost 0.30 ns. Hold is met at every corner.
-- Routing of the repair's changes alone. On this block the route of only the
-  changed nets over the routed database stopped on DRT-1231 at a pin whose net
-  the repair had not touched and, past it, stayed at about 3,300 shorts for
-  twenty passes; the cause is not found. The repair stage therefore routes every
-  net again from the guides (about 40 minutes a route on 8 threads).
-- Antennas. 4 nets stay over the ratio after two rounds of diodes in each
-  routing session (384 nets after the first detailed route).
-- Electrical limits. At ss 82 pins over the slew limit (worst an SRAM data
-  input at 2.374 ns against 1.5 ns) and 17 over their capacitance; at tt one
-  slew and four SRAM data outputs over 27.56 fF; at ff one. repair_design ran
-  on the routed database, before the route again and its 772 more diodes.
-- Clock pin slew up to 245 ps at tt on 32 register clock pins against 150 ps,
-  behind the luma filter's clock gates, where the tree builder hung the worst
-  register on a tree net of 581 um above the leaves.
-- The block has 83,763 cells against the estimate of about 36,000. The storage of
-  the slot structure (carry, region buffers, assembly and output buffers, about
-  15,000 flops) and mapping for delay make up the gap (runs/r01); no function was
-  cut to move it. Area-oriented mapping removes 22,000 cells but only 4% of the
-  area and costs 2 ns (runs/r07).
-- The live-view priority revision is not built (its rule is fixed in the
-  specification).
+- The design is not signed off, and not at the specified 48% utilization. At
+  48% global routing overflowed with three arrangements of the banks and with a
+  netlist of 26% fewer cells (runs r05 to r07). Two rows of four banks along the
+  long edges route, but four banks and three gaps need the width of the outline
+  for 30% at 1.6:1, a die of 5.82 mm2 against the die area goal of 4.58 mm2.
+  Whether the target stays at this cell count is the block owner's call.
+- Run r11 takes the fixes of each open class through the flow (runs/r11). Its
+  repair stage stopped after the first of its two rounds, so its second round,
+  the GDS and a whole sign-off run are still to come; the figures below are
+  the flow's own, from the same extraction as sign-off's.
+- Setup at ss: -0.354 ns on 35 endpoints in r10's sign-off, the SAO's select
+  registers to the output beat register, on nets that failed their capacitance
+  limit after the last route. r11 reads -0.374 ns after its first repair
+  round (the round repaired to +0.051 ns; the incremental route detours some
+  nets). Hold is met at every corner.
+- Electrical limits: 82 slew and 17 capacitance misses at ss in r10's sign-off,
+  83 and 11 after r11's first round. The buffers beside every bank pin did not
+  clear the bank pins' own misses (`luma_bank[0]/din0[9]` at 1.71 ns); the
+  second round's `repair_design` on the routed parasitics is the next step.
+- Clock pin slew: 245 ps at tt on 32 pins in r10's sign-off. r11 takes the
+  registers off long trunk nets; its worst pin at ss (333 ps) is on a leaf
+  cluster of the luma filter's first stage that spans 780 um, and tt was not
+  measured. The register skew at ss fell from 1.228 to 0.904 ns and the SRAMs
+  now arrive with the registers.
+- Antennas: 4 nets in r10's sign-off, 1 after r11's first round.
+- The live-view revision: its RTL and bench patches, model and documents are
+  in; its twelve bench runs pass (`make eco-bench`: block_cycles 16,
+  switch_idle_cycles 1 with priority in use) and it synthesizes (`make
+  eco-synth`: 83,641 cells, against 83,763 for the base, since flat mapping
+  moves with any change). The physical ECO on the base's routed database, its
+  sign-off, the hand-off of both revisions and release 1.0 are not done.
 - Four mutants survive while the bars are met: `par_word_valid` without its
-  reset, the `la_ready` bank count and `row_stream` loaded on grant, where no
-  legal input changes an output, and bit 7 of `dp3` stuck at 0 in the luma
-  filter's `dp0 + dp3`. For the last one an argument, not a test, says that no
-  legal input changes an output either: that sum only decides whether
-  p1 is filtered, and `dp3` of 128 or more puts `d`, which is summed apart,
-  over the largest beta (64), so the edge is not filtered at all. No test kills
-  any of the four.
-- CI takes about 37 minutes on 8 threads (a clean clone of commit `e6f0f21`
-  with an empty HOME), over the 20 minutes it aims at. Global placement,
-  pinned to 4 threads so that it rebuilds the recorded placement, and the
-  mutants are most of it.
+  reset, bit 7 of `dp3` in `dp_margin`, the `la_ready` bank count and
+  `row_stream` loaded on every cycle but a grant. For each, an argument from
+  the specification's input rules, not a test, says that no legal input
+  changes an output (the reset lasts four cycles; `dp3` of 128 or more lies
+  above the largest beta; the parameter work always takes at least as long
+  as the bank reads; a grant never comes while the sample unit takes a row).
+  No test kills any of the four, and they stay listed.
+- CI took 36 minutes on a clean clone with an empty HOME, with its three parts
+  side by side and a detailed route beside it, over the 20-minute aim; global
+  placement alone takes 19 to 25 minutes.
