@@ -150,7 +150,13 @@ Open, with figures in `signoff/pending` and the run records:
   in; its twelve bench runs pass (`make eco-bench`: block_cycles 16,
   switch_idle_cycles 1 with priority in use) and it synthesizes (`make
   eco-synth`: 83,641 cells, against 83,763 for the base, since flat mapping
-  moves with any change). The physical ECO on the base's routed database, its
+  moves with any change). `scripts/eco_cones.py` and `flow/eco.tcl` copy the
+  changed cones into a base database: on r10's, with placement at the cones'
+  connections, sign-off's `equiv` and `frozen` passed, but the ECO added 452
+  cells against its limit of 250 (about 226 before timing repair) and moved
+  301, and its routing round was stopped unfinished. The floorplan's
+  low-density region lies about 1,100 um from the scheduler's cells, and
+  placing the ECO there added 928. No make target runs the ECO yet, and its
   sign-off, the hand-off of both revisions and release 1.0 are not done.
 - Four mutants survive while the bars are met: `par_word_valid` without its
   reset, bit 7 of `dp3` in `dp_margin`, the `la_ready` bank count and
