@@ -127,7 +127,9 @@ Open, with figures in `signoff/pending` and the run records:
   long edges route, but four banks and three gaps need the width of the outline
   for 30% at 1.6:1, a die of 5.82 mm2 against the die area goal of 4.58 mm2.
   Whether the target stays at this cell count is the block owner's call.
-- Run r11 takes the fixes of each open class through the flow (runs/r11). Its
+- Run r11 (placement to global routing of commit `379907e`, detailed routing
+  of `379907e`, repair of `68d65c3`) takes the fixes of each open class through
+  the flow (runs/r11). Its
   repair stage stopped after the first of its two rounds, so its second round,
   the GDS and a whole sign-off run are still to come; the figures below are
   the flow's own, from the same extraction as sign-off's.
