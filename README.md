@@ -56,8 +56,9 @@ tests with `signoff run --only lock,design,bench,mutants,coverage`; the flow
 through global placement with `signoff run --early`, the scan shift simulation
 and the floorplan check on the placed database; and the four-state simulation
 with the self-tests of our own checks (four-state run, trace match, npc.2 pair
-judge). A clean clone of commit `5f530c2` with an empty HOME passed it in 29
-minutes on this machine, with the repair stage running beside it. Global
+judge). A clean clone of commit `e9e28ff` with an empty HOME passed it in 25
+minutes on this machine with nothing else running (29 minutes for `5f530c2`
+with the repair stage beside it). Global
 placement alone takes 19 to 25 minutes of that on its four threads (its result
 follows the thread count), so the 20-minute aim is not met.
 
@@ -168,6 +169,6 @@ Open, with figures in `signoff/pending` and the run records:
   above the largest beta; the parameter work always takes at least as long
   as the bank reads; a grant never comes while the sample unit takes a row).
   No test kills any of the four, and they stay listed.
-- CI took 29 minutes on a clean clone with an empty HOME, with its three parts
+- CI took 25 minutes on a clean clone with an empty HOME, with its three parts
   side by side (37 minutes in series before), over the 20-minute aim; global
   placement alone takes 19 to 25 minutes.
