@@ -36,14 +36,20 @@ mutants: cases-big
 coverage: cases-big
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/coverage
 
-# the whole sign-off: the layout to GDS, the command, and the project's own checks
-signoff: cases-big gds
-	$(SIGNOFF) run $(CONFIG)
-	$(MAKE) scan-sim SCAN_ODB=$(BUILD_DIR)/final.odb
-	$(MAKE) xprop
-	$(MAKE) clock-report
-	$(MAKE) check-floorplan
-	$(MAKE) trace-match
+# the whole sign-off: both revisions to GDS, the command on each configuration, and the
+# project's own checks. Each part runs all of its checks and fails at its end if one
+# failed, so that under make -k a miss in one revision does not stop the other's checks.
+.PHONY: signoff-base
+signoff: signoff-base
+signoff-base: cases-big gds
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) --record || status=1; \
+	$(MAKE) scan-sim SCAN_ODB=$(BUILD_DIR)/final.odb || status=1; \
+	$(MAKE) xprop || status=1; \
+	$(MAKE) clock-report || status=1; \
+	$(MAKE) check-floorplan || status=1; \
+	$(MAKE) trace-match || status=1; \
+	exit $$status
 
 # CI: model tests, the bench with mutants and coverage, the flow through global placement
 # with the early sign-off and the floorplan check, and the self-tests of the project's own checks

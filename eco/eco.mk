@@ -68,7 +68,9 @@ eco-handoff: eco-gds handoff
 
 # The revision's sign-off and scan shift simulation. make signoff runs them with the base's.
 eco-signoff: eco-gds
-	$(SIGNOFF) run signoff/dbf_eco.toml -D base=$(BUILD_DIR) -D build=$(ECO_BUILD)
-	$(MAKE) scan-sim SCAN_ODB=$(ECO_BUILD)/final.odb SCAN_DIR=$(ECO_BUILD)/scan
+	status=0; \
+	$(SIGNOFF) run signoff/dbf_eco.toml -D base=$(BUILD_DIR) -D build=$(ECO_BUILD) --record || status=1; \
+	$(MAKE) scan-sim SCAN_ODB=$(ECO_BUILD)/final.odb SCAN_DIR=$(ECO_BUILD)/scan || status=1; \
+	exit $$status
 
 signoff: eco-signoff eco-handoff
