@@ -684,10 +684,13 @@ foreach object [concat $held_insts $held_nets] { $object setDoNotTouch 1 }
 puts "eco: repair may change [dict size $free_insts] cells and [dict size $free_nets] nets"
 
 # The margin stands for the routed wires, which run longer than the placement estimate.
+# Pin swaps, gate clones and buffer removal rewire the pins of their neighbours, which
+# may sit on held nets: on the present floorplan a pin swap stopped the round with
+# ODB-0372 on a held net (runs/r13), so repair here sizes gates and inserts buffers only.
 set eco_setup_margin 0.2
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin $repair_hold_margin
 foreach object [concat $held_insts $held_nets] { $object setDoNotTouch 0 }
 legalize
