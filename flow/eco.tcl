@@ -262,16 +262,6 @@ for {set pass 0} {$pass < 5} {incr pass} {
 set points [dict values $wanted_at]
 set centre_x [expr {[llength $points] ? [tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points] : 0}]
 set centre_y [expr {[llength $points] ? [tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points] : 0}]
-foreach inst $new_insts {
-    if {[dict exists $wanted_at $inst]} {
-        lassign [dict get $wanted_at $inst] x y
-    } else {
-        set x $centre_x
-        set y $centre_y
-    }
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-}
 puts [format "eco: the new cells are wanted around %.1f %.1f um" [expr {$centre_x / $dbu}] [expr {$centre_y / $dbu}]]
 
 # The floorplan keeps a room of lower density for the change, which should lie beside
@@ -289,6 +279,43 @@ if {$room ne ""} {
     set room_y [expr {([$room yMin] + [$room yMax]) / 2}]
     puts [format "eco: the ECO room is centred at %.1f %.1f um, %.0f um from there" [expr {$room_x / $dbu}] \
         [expr {$room_y / $dbu}] [expr {(abs($room_x - $centre_x) + abs($room_y - $centre_y)) / $dbu}]]
+}
+
+# The cells go into the room. Left where they are wanted, next to it, the router met
+# its markers in the squares beside the room (runs/r13: 1,867 of 3,770 in the square
+# west of it after five passes). The cluster is moved onto the room's centre, and
+# shrunk about it so that nine in ten of its cells fall inside the room, which keeps
+# their order; the rest are held at the room's edge.
+proc percentile {values fraction} {
+    set sorted [lsort -real $values]
+    return [lindex $sorted [expr {min([llength $sorted] - 1, int($fraction * [llength $sorted]))}]]
+}
+if {$room ne "" && [llength $points]} {
+    set half_x [expr {([$room xMax] - [$room xMin]) / 2.0 - 2 * $dbu}]
+    set half_y [expr {([$room yMax] - [$room yMin]) / 2.0 - 2 * $dbu}]
+    set reach_x [percentile [lmap point $points {expr {abs([lindex $point 0] - $centre_x)}}] 0.9]
+    set reach_y [percentile [lmap point $points {expr {abs([lindex $point 1] - $centre_y)}}] 0.9]
+    set scale_x [expr {$reach_x > $half_x ? $half_x / $reach_x : 1.0}]
+    set scale_y [expr {$reach_y > $half_y ? $half_y / $reach_y : 1.0}]
+    dict for {inst point} $wanted_at {
+        lassign $point x y
+        set x [expr {max($room_x - $half_x, min($room_x + $half_x, $room_x + ($x - $centre_x) * $scale_x))}]
+        set y [expr {max($room_y - $half_y, min($room_y + $half_y, $room_y + ($y - $centre_y) * $scale_y))}]
+        dict set wanted_at $inst [list [expr {int($x)}] [expr {int($y)}]]
+    }
+    set centre_x $room_x
+    set centre_y $room_y
+    puts [format "eco: the cluster is moved into the room and shrunk by %.2f and %.2f" $scale_x $scale_y]
+}
+foreach inst $new_insts {
+    if {[dict exists $wanted_at $inst]} {
+        lassign [dict get $wanted_at $inst] x y
+    } else {
+        set x $centre_x
+        set y $centre_y
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
 }
 
 # new flops

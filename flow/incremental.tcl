@@ -79,11 +79,12 @@ proc incremental_new_markers {path} {
 # the pin shape at the edge of a routing window while the pin's access point lies in
 # the next window (filter.seq.compute_done RESET_B on run r10, even with no edit at
 # all). That net loses its wires and the route starts again.
-proc incremental_detailed_route {work name passes} {
+proc incremental_detailed_route {work name passes {seed ""}} {
     for {set attempt 0} {$attempt < 5} {incr attempt} {
         set output ""
         set command [list detailed_route -output_drc $work/${name}_drc.rpt -drc_report_iter_step 5 \
             -droute_end_iter $passes -verbose 1]
+        if {$seed ne ""} { lappend command -or_seed $seed }
         set failed [catch {tee -variable output $command} message]
         set counts [lmap {line count} [regexp -all -inline {Number of violations = (\d+)} $output] {set count}]
         puts "incremental: $name attempt $attempt, violations by pass: [join $counts { }]"
@@ -107,19 +108,36 @@ proc incremental_detailed_route {work name passes} {
 # moved, and carries them into the next route of the session (run r10's repair: 10,121
 # after every one of three routes, none of them in the database). The written database
 # is checked instead, and the nets of any violation that is really there are routed again.
+# The router is deterministic, so a net that comes back with the same marker is routed
+# the last time with another seed for the order of its ripup and reroute (run r14's
+# first repair round: one met5 wire along a VSS strap, the same four shorts after each
+# of two routes). What is left after that is written to NAME_left.rpt and counted in
+# ::incremental_left, and the round goes on: the stage report gives the count, and
+# sign-off's DRC judges the database.
 proc incremental_route {work name passes} {
     incremental_detailed_route $work $name $passes
-    for {set round 0} {$round < 2} {incr round} {
+    set rounds 3
+    for {set round 0} {$round < $rounds} {incr round} {
         set markers [incremental_new_markers $work/${name}_check.rpt]
         puts "incremental: $name, [dict size $markers] violations in the database"
         if {![dict size $markers]} return
         set nets [lsort -unique [concat {*}[dict values $markers]]]
         puts "incremental: $name, [incremental_unroute $nets] nets of those violations routed again"
-        incremental_detailed_route $work ${name}_again$round $passes
+        set seed [expr {$round == $rounds - 1 ? 7 : ""}]
+        incremental_detailed_route $work ${name}_again$round $passes $seed
     }
-    set left [dict size [incremental_new_markers $work/${name}_check.rpt]]
-    if {$left} { error "incremental: $name left $left violations in the database" }
+    set markers [incremental_new_markers $work/${name}_check.rpt]
+    set left [dict size $markers]
+    if {$left} {
+        set file [open $work/${name}_left.rpt w]
+        puts $file [join [dict keys $markers] \n]
+        close $file
+        incr ::incremental_left $left
+        puts "incremental: WARNING $name left $left violations in the database, listed in ${name}_left.rpt"
+    }
 }
+
+set ::incremental_left 0
 
 proc incremental_begin {work} {
     global incremental
@@ -223,5 +241,6 @@ proc incremental_end {work {free {}}} {
     puts [format "incremental: %d cells new, %d resized, %d moved; %d nets routed again; %.1f minutes" \
         [dict get $counts new] [dict get $counts resized] [dict get $counts moved] $rerouted $minutes]
     return [list new [dict get $counts new] resized [dict get $counts resized] \
-        moved [dict get $counts moved] rerouted $rerouted minutes $minutes fill [dict get $incremental fill]]
+        moved [dict get $counts moved] rerouted $rerouted minutes $minutes fill [dict get $incremental fill] \
+        violations_left $::incremental_left]
 }
