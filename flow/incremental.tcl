@@ -114,6 +114,37 @@ proc incremental_detailed_route {work name passes {seed ""}} {
 # of two routes). What is left after that is written to NAME_left.rpt and counted in
 # ::incremental_left, and the round goes on: the stage report gives the count, and
 # sign-off's DRC judges the database.
+# A signal net that the router lays on met5 along a supply strap (run r14: one wire on
+# the edge of a VSS strap, the same four shorts after three routes) has a global-route
+# guide there that the strap leaves no legal track in. Its met5 guides are moved to
+# met3, the next layer down of the same direction, and the vias up to met5 dropped, so
+# that the next route runs below the strap.
+proc incremental_lower_guides {markers} {
+    set tech [[ord::get_db] getTech]
+    set met3 [$tech findLayer met3]
+    set lowered {}
+    dict for {marker nets} $markers {
+        if {![regexp {on Layer met5$} $marker] || ![regexp {net:(VDD|VSS)\M} $marker]} continue
+        foreach name $nets {
+            if {$name in {VDD VSS} || $name in $lowered} continue
+            set net [incremental_find_net $name]
+            if {$net eq "NULL"} continue
+            foreach guide [$net getGuides] {
+                set layer [[$guide getLayer] getName]
+                set via [[$guide getViaLayer] getName]
+                if {$layer eq "met5" && $via eq "met5"} {
+                    odb::dbGuide_create $net $met3 $met3 [$guide getBox] [$guide isCongested]
+                    odb::dbGuide_destroy $guide
+                } elseif {$via eq "met5"} {
+                    odb::dbGuide_destroy $guide
+                }
+            }
+            lappend lowered $name
+        }
+    }
+    return $lowered
+}
+
 proc incremental_route {work name passes} {
     incremental_detailed_route $work $name $passes
     set rounds 3
@@ -123,6 +154,10 @@ proc incremental_route {work name passes} {
         if {![dict size $markers]} return
         set nets [lsort -unique [concat {*}[dict values $markers]]]
         puts "incremental: $name, [incremental_unroute $nets] nets of those violations routed again"
+        if {$round > 0} {
+            set lowered [incremental_lower_guides $markers]
+            if {[llength $lowered]} { puts "incremental: $name, met5 guides of [join $lowered { }] moved to met3" }
+        }
         set seed [expr {$round == $rounds - 1 ? 7 : ""}]
         incremental_detailed_route $work ${name}_again$round $passes $seed
     }

@@ -139,3 +139,23 @@ that involves a macro is an estimate.
      - not routed
      - not measured
      - r12-stage-trials.rst
+   * - r13
+     - frozen RTL, live-view patch
+     - the live-view ECO's routing round on r11's third-round database and on r14's routed database (trials, 4 threads)
+     - +0.230 on placement parasitics after the ECO's repair (r14 base)
+     - not measured
+     - not measured
+     - guides on all 762 rerouted nets (r11 base)
+     - router's count near 4,300 after five passes, most in the square of the new cells; database not checked
+     - not measured
+     - r13-eco-trials.rst
+   * - r14
+     - frozen RTL with the reset copy
+     - ``make -k -j3 signoff THREADS=11`` from a clean checkout of ``6ccdd8a``, then of ``c2ed346`` from the first repair round
+     - -0.738 routed (extracted); -0.287 after repair on global-route parasitics
+     - -5.564 routed
+     - +0.022 (ff, routed)
+     - 144 segments (37.69% of capacity)
+     - 0 routed; 4 met5 shorts left by the first repair round
+     - not measured
+     - r14-clean-run.rst

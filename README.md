@@ -73,7 +73,7 @@ follows the thread count), so the 20-minute aim is not met.
 | `make cts` | clock trees without the builder's delay buffers, register leaves bounded, every group balanced on legal placement, repair |
 | `make groute` | global routing with layer RC fitted to extraction, clock groups balanced again on its parasitics, repair, antenna diodes |
 | `make route` | detailed routing, up to sixteen passes, then two rounds of antenna repair and routing again |
-| `make repair` | three incremental rounds on extracted parasitics: repair, cells moved out of npc.2 abutments, only the touched nets routed again and checked in the database, antenna rounds; the last round splits the long nets still over their limits and repairs hold to a wider margin; then fill and the final database, DEF and netlist (`REPAIR=0` keeps the routed database up to fill) |
+| `make repair` | three incremental rounds on extracted parasitics: repair, cells moved out of npc.2 abutments, only the touched nets routed again and checked in the database (a marker left after three routes of its nets is listed and counted, for sign-off's DRC), antenna rounds; the last round splits the long nets still over their limits and repairs hold to a wider margin; then fill and the final database, DEF and netlist (`REPAIR=0` keeps the routed database up to fill) |
 | `make gds` | the GDS streamed from the final database |
 | `make handoff` | GDS, netlist, abstract LEF, pin order, the SDC of both modes, and SPEF and Liberty for each corner, one session a corner |
 | `make eco-src` | the live-view revision's sources: the frozen ones with `eco/*.patch` applied, in `build/eco/src/` |
@@ -135,18 +135,24 @@ Open, with figures in `signoff/pending` and the run records:
   long edges route, but four banks and three gaps need the width of the outline
   for 30% at 1.6:1, a die of 5.82 mm2 against the die area goal of 4.58 mm2.
   Whether the target stays at this cell count is the block owner's call.
-- No `make signoff` has yet run from a clean checkout with the present
-  scripts. Run r11's figures come from its own stages, with the repair rounds
-  run by hand as the scripts changed (runs/r11), and the fixes found since
-  were tried stage by stage from r11's databases (runs/r12): the clock tree
-  stage without the builder's delay buffers and with bounded leaves, every
-  SRAM pin buffered at placement (the inputs had never been), repair at
-  placement to 40% slew and capacitance margins, and a global-route estimate
-  fitted to extraction. A trial of the present scripts ran from synthesis to
-  global routing (setup +0.004 ns after the tree on the placement estimate,
-  -0.287 ns after repair on the fitted global-route estimate, hold -0.016 ns
-  at ff); none of them has been through detailed routing. That run is the
-  next step.
+- No `make signoff` from a clean checkout has reached sign-off yet. The run
+  of commit `6ccdd8a` (runs/r14, `make -k -j3 signoff THREADS=11`, build/
+  linked to an empty folder) repeated r12's trial figures up to global
+  routing, routed clean in 65 minutes (-0.738 ns extracted at ss, hold
+  +0.022 ns at ff), and then stopped in the first repair round: one rerouted
+  net came back three times with the same four met5 shorts against a VSS
+  strap. The incremental route now lists and counts such leftovers
+  (`violations_left` in the stage report) and goes on, so that sign-off's
+  DRC judges them, and the run went on from the same folder at commit
+  `c2ed346`; the four shorts stayed after a third route with another
+  ripup seed, and the run was stopped by hand in its first repair round
+  because it could not reach sign-off before this state was committed. The
+  figures in the table above are therefore still run r11's. The guide had
+  put the wire on met5 where the strap leaves no track; the incremental
+  route now moves such a net's met5 guides to met3 before routing it again,
+  which a trial on one net of r14's routed database routed clean, but the
+  repair stage has not run with it yet. The next step is the same clean
+  run from the start, early in a session.
 - Electrical limits: 33 slew misses at ss (worst 1.534 ns against 1.5 ns) and
   one capacitance miss (50.06 fF against 48.53 fF) in sign-off after r11's
   third round, against 82 and 17 in r10.
@@ -155,14 +161,18 @@ Open, with figures in `signoff/pending` and the run records:
   110 ps at tt on a global-route estimate (runs/r12).
 - The live-view revision: its RTL and bench patches, model and documents are
   in, and its twelve bench runs pass (`make eco-bench`: block_cycles 16,
-  switch_idle_cycles 1 with priority in use). On r11's final database the ECO
-  script adds 192 cells and moves 10 (limits 250 and 360), and sign-off's
-  `equiv` and `frozen` passed on its legalised database. Its routing round is
-  not finished: the first run left 194 new nets unrouted, which LVS found,
-  and the fix that makes those nets inside the incremental session ran slowly
-  and was stopped. The make targets for the revision (`make eco-final` to
-  `make eco-signoff`) have not run end to end, and neither its sign-off, the
-  hand-off of both revisions, nor release 1.0 is done.
+  switch_idle_cycles 1 with priority in use). Its routing round is not
+  closed (runs/r13): on r11's database and on r14's routed database the
+  router's markers gather in the square of the new cells (5,407 of 8,851
+  after one pass on r11; 3,542 of 4,304 after five passes on r14 with the
+  cells moved into the ECO room, and 1,867 of 3,770 in the square beside it
+  with the cells where they are wanted), and the count stays near 4,300.
+  Whether those markers are in the database or only in the router's count
+  (as in the base's repair rounds, where 1,507 counted markers were 4 in the
+  database) is not yet known. A pin swap inside the ECO's repair stopped it
+  on a held net (ODB-0372); its repair now only sizes and buffers. The make
+  targets for the revision have not run end to end, and neither its
+  sign-off, the hand-off of both revisions, nor release 1.0 is done.
 - Four mutants survive while the bars are met: `par_word_valid` without its
   reset, bit 7 of `dp3` in `dp_margin`, the `la_ready` bank count and
   `row_stream` loaded on every cycle but a grant. For each, an argument from
