@@ -52,3 +52,54 @@ floorplan does: its soft blockage at 30% density spans (888, 1293) to
 the placed database of the present scripts, where the scheduler's registers
 lie between x = 446 and 1,278 um and y = 1,268 and 1,401 um for the middle
 80%). So the round is tried next on a database of the present floorplan.
+
+Trials on r14's routed database
+-------------------------------
+
+r14 (a clean run of the present scripts) gave a routed database of the
+present floorplan. The ECO script ran on it with the edit list made against
+its netlist (``write_verilog`` of the routed database; same counts as above),
+4 threads, with the base run on 11 threads beside it.
+
+- The new cells are wanted around (881, 1361) um; the room is centred at
+  (927, 1333) um, 74 um away.
+- The ECO's repair stopped on ODB-0372: ``repair_timing`` swapped pins of a
+  free gate whose other input is on a held (``dont_touch``) net. The repair
+  now only sizes gates and inserts buffers (``-skip_pin_swap
+  -skip_gate_cloning -skip_buffer_removal``); with that it took the worst
+  slack on placement parasitics from -1.365 ns (148 endpoints) to +0.230 ns
+  with 17 resized gates and 4 buffers.
+- With the cells where they are wanted, legalisation left 177 markers (30
+  nets routed again), and the router's count went 8,114, 5,103, 4,645,
+  4,155, 3,959, 3,770 over its first six passes; at the fifth pass 1,867 of
+  its markers lay in the square west of the room, (800, 1300) to
+  (900, 1400) um, and 615 in the room's own square. The run was stopped.
+- With the cluster moved onto the room and shrunk to fit it (0.38 across,
+  1.00 up and down), legalisation left 163 markers (28 nets), and the count
+  went 6,382, 4,905, 4,627, 4,385, 4,306, 4,304, then 4,276 and 4,273 up to
+  its eleventh pass, with 3,542 of the fifth pass's markers in the room's
+  square. Squeezing the cells together moved the markers with them.
+
+The base's repair rounds show that the router's count is not the database's
+(r14's first round: 1,507 counted, 4 in the database). A third trial, the
+same as the second with six passes, checks the written database:
+after six passes (router's count 4,276), the check of the written database
+found 2,638 new markers on 301 nets, and 2,628 of them (with the two markers
+that the base already had, 2,640 in all: 1,484 met1 shorts, 615 met2 shorts,
+331 met1 and 146 met2 spacing faults) lie in the room's 100 um square. The
+markers are real. This trial ran the second trial's ECO script with the
+incremental route of commit ``6ccdd8a``, and was stopped once the check had
+printed.
+
+What follows
+------------
+
+The change cannot be routed as a dense cluster in an 80 um room that already
+holds placed and routed logic: met1 and met2 run out where some 200 new
+cells and their pins meet. Neither leaving the cells where they are wanted
+(markers beside the room) nor squeezing them into it (markers in it) works.
+The next trial spreads them at the design's density over the room and the
+rows around it (padding of more than one site, or the cells wanted at their
+own places with the room only as a bound), and checks the database after a
+few passes, as this one did. The room's size is the floorplan's, fixed with
+the base.

@@ -6,6 +6,11 @@ r14: make signoff from a clean checkout
 Global placement runs on its pinned 4 threads. This is the first run of the
 present scripts through detailed routing.
 
+.. image:: r14-clean-run.png
+   :alt: r14 after detailed routing
+
+The picture is of the routed database (``make picture``), before repair.
+
 Stages
 ------
 
