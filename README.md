@@ -167,9 +167,11 @@ Open, with figures in `signoff/pending` and the run records:
   after one pass on r11; 3,542 of 4,304 after five passes on r14 with the
   cells moved into the ECO room, and 1,867 of 3,770 in the square beside it
   with the cells where they are wanted), and the count stays near 4,300.
-  Whether those markers are in the database or only in the router's count
-  (as in the base's repair rounds, where 1,507 counted markers were 4 in the
-  database) is not yet known. A pin swap inside the ECO's repair stopped it
+  The check of the written database after six passes found 2,638 markers,
+  2,628 of them in the room's square: met1 and met2 run out where the new
+  cells are packed. The script now moves the cells into the room, which
+  moved the markers with them; the next trial spreads them over the room
+  and the rows around it. A pin swap inside the ECO's repair stopped it
   on a held net (ODB-0372); its repair now only sizes and buffers. The make
   targets for the revision have not run end to end, and neither its
   sign-off, the hand-off of both revisions, nor release 1.0 is done.
