@@ -89,7 +89,7 @@ follows the thread count), so the 20-minute aim is not met.
 | `make npc-selftest` | the self-test of `scripts/npc_pairs.py`, which judges abutting cells against npc.2 |
 | `make picture` | a small PNG of the placed (or a named) database |
 | `make trace-match` | the output trace of the RTL against the frozen RTL's and the single-cycle plain form's |
-| `make signoff` | both revisions to GDS, every sign-off check on each, the hand-off views of both, and our own checks |
+| `make signoff` | both revisions to GDS, every sign-off check on each, the hand-off views of both, and our own checks; run it as `make -k`, so that a miss in one revision leaves the other's checks running |
 
 Each flow stage saves its database in `build/dbf/` and is redone only when the
 content of its inputs changes. A run elsewhere names its folder with
@@ -152,7 +152,7 @@ Open, with figures in `signoff/pending` and the run records:
   route now moves such a net's met5 guides to met3 before routing it again,
   which a trial on one net of r14's routed database routed clean, but the
   repair stage has not run with it yet. The next step is the same clean
-  run from the start, early in a session.
+  run from the start.
 - Electrical limits: 33 slew misses at ss (worst 1.534 ns against 1.5 ns) and
   one capacitance miss (50.06 fF against 48.53 fF) in sign-off after r11's
   third round, against 82 and 17 in r10.
