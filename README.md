@@ -186,5 +186,5 @@ Open, with figures in `signoff/pending` and the run records:
 - CI took 25 minutes on a clean clone of `e9e28ff` with an empty HOME and
   nothing else running, with its three parts side by side (37 minutes in
   series before), over the 20-minute aim; global placement alone takes 19 to
-  25 minutes. Clean clones of `32bccc0` and `3d2b660` passed in 29 and 26
-  minutes, the first beside two layout runs.
+  25 minutes. Clean clones of `32bccc0`, `3d2b660` and `c2f0731` passed in 29, 26
+  and 28 minutes, the first beside two layout runs.
