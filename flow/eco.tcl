@@ -281,31 +281,31 @@ if {$room ne ""} {
         [expr {$room_y / $dbu}] [expr {(abs($room_x - $centre_x) + abs($room_y - $centre_y)) / $dbu}]]
 }
 
-# The cells go into the room. Left where they are wanted, next to it, the router met
-# its markers in the squares beside the room (runs/r13: 1,867 of 3,770 in the square
-# west of it after five passes). The cluster is moved onto the room's centre, and
-# shrunk about it so that nine in ten of its cells fall inside the room, which keeps
-# their order; the rest are held at the room's edge.
-proc percentile {values fraction} {
-    set sorted [lsort -real $values]
-    return [lindex $sorted [expr {min([llength $sorted] - 1, int($fraction * [llength $sorted]))}]]
-}
+# The cells go into the room, laid evenly over it. Left where they are wanted, next to
+# the room, the router met its markers in the square west of it, and packed into the
+# room's middle (the cluster moved onto its centre and shrunk to fit) it met them in the
+# room (runs/r13). Each cell keeps its order among the new cells in x and in y, each
+# axis taken by rank, so that cells that are wanted together stay near each other.
 if {$room ne "" && [llength $points]} {
-    set half_x [expr {([$room xMax] - [$room xMin]) / 2.0 - 2 * $dbu}]
-    set half_y [expr {([$room yMax] - [$room yMin]) / 2.0 - 2 * $dbu}]
-    set reach_x [percentile [lmap point $points {expr {abs([lindex $point 0] - $centre_x)}}] 0.9]
-    set reach_y [percentile [lmap point $points {expr {abs([lindex $point 1] - $centre_y)}}] 0.9]
-    set scale_x [expr {$reach_x > $half_x ? $half_x / $reach_x : 1.0}]
-    set scale_y [expr {$reach_y > $half_y ? $half_y / $reach_y : 1.0}]
-    dict for {inst point} $wanted_at {
-        lassign $point x y
-        set x [expr {max($room_x - $half_x, min($room_x + $half_x, $room_x + ($x - $centre_x) * $scale_x))}]
-        set y [expr {max($room_y - $half_y, min($room_y + $half_y, $room_y + ($y - $centre_y) * $scale_y))}]
-        dict set wanted_at $inst [list [expr {int($x)}] [expr {int($y)}]]
+    set margin [expr {2 * $dbu}]
+    set cells [dict keys $wanted_at]
+    set count [llength $cells]
+    set ranked [dict create]
+    foreach axis {0 1} low [list [$room xMin] [$room yMin]] high [list [$room xMax] [$room yMax]] {
+        set size [expr {$high - $low - 2 * $margin}]
+        set order [lsort -integer -index 1 [lmap inst $cells {list $inst [lindex [dict get $wanted_at $inst] $axis]}]]
+        set rank 0
+        foreach pair $order {
+            dict set ranked [lindex $pair 0] $axis [expr {int($low + $margin + ($rank + 0.5) / $count * $size)}]
+            incr rank
+        }
+    }
+    foreach inst $cells {
+        dict set wanted_at $inst [list [dict get $ranked $inst 0] [dict get $ranked $inst 1]]
     }
     set centre_x $room_x
     set centre_y $room_y
-    puts [format "eco: the cluster is moved into the room and shrunk by %.2f and %.2f" $scale_x $scale_y]
+    puts "eco: the $count new cells are laid evenly over the room in their order in x and in y"
 }
 foreach inst $new_insts {
     if {[dict exists $wanted_at $inst]} {
@@ -722,6 +722,18 @@ repair_timing -hold -hold_margin $repair_hold_margin
 foreach object [concat $held_insts $held_nets] { $object setDoNotTouch 0 }
 legalize
 set minutes(repair) [minutes_since $start]
+if {$room ne ""} {
+    set area 0
+    foreach inst [$block getInsts] {
+        if {[cell_kind [$inst getMaster]] eq "fill"} continue
+        set box [$inst getBBox]
+        set dx [expr {min([$box xMax], [$room xMax]) - max([$box xMin], [$room xMin])}]
+        set dy [expr {min([$box yMax], [$room yMax]) - max([$box yMin], [$room yMin])}]
+        if {$dx > 0 && $dy > 0} { set area [expr {$area + double($dx) * $dy}] }
+    }
+    set room_fill [expr {100.0 * $area / ([$room getDX] * double([$room getDY]))}]
+    puts [format "eco: the room is %.1f%% full after legalization" $room_fill]
+}
 
 # counts
 proc eco_counts {} {
@@ -755,7 +767,8 @@ proc eco_counts {} {
         [format "%-32s %8d" "antenna diodes removed" $diodes] \
         [format "%-32s %8d" "cells moved" $moved] \
         [format "%-32s %8.3f %%" "moved of base instances" [expr {100.0 * $moved / [dict size $before]}]] \
-        [format "%-32s %8d" "new cells in the ECO room" $in_room]]
+        [format "%-32s %8d" "new cells in the ECO room" $in_room] \
+        [format "%-32s %8s" "ECO room full after legalization" [expr {[info exists ::room_fill] ? [format %.1f%% $::room_fill] : "no room"}]]]
 }
 
 proc timing_figures {label} {
@@ -821,6 +834,18 @@ dict for {net -} [changed_nets] {
     incr touched
 }
 puts "eco: $touched changed nets handed to the global router"
+# The detailed router lays every signal net again from the guides: the base's own for
+# the unchanged nets, the global router's new ones for the changed nets. The clock trees
+# keep their wires. Routing the changed nets alone among the base's wires left real
+# markers where the new cells sit (runs/r15: 1,478 in the database after six passes
+# with the cells laid over the room, 2,638 with them packed into its middle).
+set cleared 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK} || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+}
+puts "eco: the wires of $cleared signal nets are taken away, to be routed again from their guides"
 set result [incremental_end $build_dir]
 puts "eco: routing round, $result"
 set minutes(route) [minutes_since $start]
