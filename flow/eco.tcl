@@ -803,50 +803,34 @@ if {!$route} {
 }
 
 # routing round
-# The router's incremental mode knows only the nets that existed when it opened, and left
-# every net made by the edits unrouted (run r11: 194 nets). Each of those is made again
-# inside the mode, under its own name, and every other changed net is touched.
-global_route -start_incremental
-set base_nets [dict get $incremental nets]
-set made_before [lmap net [$block getNets] {
-    expr {[$net isSpecial] || [dict exists $base_nets [$net getName]] ? [continue] : $net}}]
-foreach net $made_before {
-    set name [$net getName]
-    set copy [odb::dbNet_create $block ${name}_copy]
-    foreach iterm [$net getITerms] {
-        $iterm disconnect
-        $iterm connect $copy
-    }
-    foreach bterm [$net getBTerms] {
-        $bterm disconnect
-        $bterm connect $copy
-    }
-    odb::dbNet_destroy $net
-    $copy rename $name
-}
-puts "eco: [llength $made_before] new nets made again for the global router"
-set touched 0
-dict for {net -} [changed_nets] {
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm eq ""} continue
-    $iterm disconnect
-    $iterm connect $net
-    incr touched
-}
-puts "eco: $touched changed nets handed to the global router"
-# The detailed router lays every signal net again from the guides: the base's own for
-# the unchanged nets, the global router's new ones for the changed nets. The clock trees
-# keep their wires. Routing the changed nets alone among the base's wires left real
-# markers where the new cells sit (runs/r15: 1,478 in the database after six passes
-# with the cells laid over the room, 2,638 with them packed into its middle).
+# Every signal net but the clock trees' is routed again, globally and then in detail, as
+# the base's own stages route it; the clock trees keep their wires. Routing the changed
+# nets alone among the base's wires left real markers where the new cells sit (runs/r15:
+# 1,478 in the database after six passes with the cells laid over the room, 2,638 with
+# them packed into its middle), and so did a whole detailed route that took the changed
+# nets' guides from the global router's incremental mode (1,022 of the router's 1,584
+# markers in the room's square after six passes): that mode counts the wires of every
+# net routed when it opens against its capacity, so the new guides were laid as if the
+# old wires were all still there.
+set route_start [clock seconds]
 set cleared 0
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK} || [$net getWire] eq "NULL"} continue
     odb::dbWire_destroy [$net getWire]
     incr cleared
 }
-puts "eco: the wires of $cleared signal nets are taken away, to be routed again from their guides"
-set result [incremental_end $build_dir]
+puts "eco: the wires of $cleared signal nets are taken away"
+source flow/groute_common.tcl
+route_globally
+set passes [expr {[info exists ::incremental_passes] ? $::incremental_passes : 20}]
+incremental_route $build_dir eco_route $passes
+for {set round 0} {$round < 2 && [check_antennas] > 0} {incr round} {
+    repair_antennas -iterations 1 -ratio_margin $antenna_margin -allow_congestion
+    incremental_route $build_dir eco_antenna$round $passes
+}
+check_antennas -report_file $build_dir/eco_route_antennas.rpt
+set result [format "%d signal nets routed again, %d violations left in the database, %.1f minutes" \
+    $cleared $::incremental_left [expr {([clock seconds] - $route_start) / 60.0}]]
 puts "eco: routing round, $result"
 set minutes(route) [minutes_since $start]
 write_db $build_dir/eco_routed.odb
