@@ -118,7 +118,8 @@ proc incremental_detailed_route {work name passes {seed ""}} {
 # the edge of a VSS strap, the same four shorts after three routes) has a global-route
 # guide there that the strap leaves no legal track in. Its met5 guides are moved to
 # met3, the next layer down of the same direction, and the vias up to met5 dropped, so
-# that the next route runs below the strap.
+# that the next route runs below the strap. This comes at the first route again: in run
+# r16 a second route on the same guides left the same shorts, twice.
 proc incremental_lower_guides {markers} {
     set tech [[ord::get_db] getTech]
     set met3 [$tech findLayer met3]
@@ -154,10 +155,8 @@ proc incremental_route {work name passes} {
         if {![dict size $markers]} return
         set nets [lsort -unique [concat {*}[dict values $markers]]]
         puts "incremental: $name, [incremental_unroute $nets] nets of those violations routed again"
-        if {$round > 0} {
-            set lowered [incremental_lower_guides $markers]
-            if {[llength $lowered]} { puts "incremental: $name, met5 guides of [join $lowered { }] moved to met3" }
-        }
+        set lowered [incremental_lower_guides $markers]
+        if {[llength $lowered]} { puts "incremental: $name, met5 guides of [join $lowered { }] moved to met3" }
         set seed [expr {$round == $rounds - 1 ? 7 : ""}]
         incremental_detailed_route $work ${name}_again$round $passes $seed
     }

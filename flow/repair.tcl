@@ -117,7 +117,16 @@ if {$repair} {
     incremental_begin $build_dir
     set before [dict get $incremental cells]
     buffer_scan_inputs
-    repair_design
+    # The last round repairs slew and capacitance to a margin of 2% of the limits. Run r16
+    # ended with misses just over the limits at ss: 1.504 ns against 1.5 ns in sign-off on
+    # a pin that the flow's extraction read at 1.50 ns after the round's route, and
+    # 82.52 fF against 82.41 fF on a net that the flow did not list. The margin is a few
+    # times those differences, for the wires that the round's own route changes.
+    if {$round == 3} {
+        repair_design -slew_margin 2 -cap_margin 2
+    } else {
+        repair_design
+    }
 
     # The last round splits the long nets whose slew or capacitance misses survive
     # repair_design on the routed database (run r11: a nand4_4 driving one inverter
