@@ -78,11 +78,12 @@ ci-own:
 -include tests/xprop/xprop.mk
 -include eco/eco.mk
 
-# layout picture of the placed (or a named) database
+# layout picture of the placed (or a named) database, fill cells left out so that the
+# final database shows its placement
 PICTURE_ODB ?= $(BUILD_DIR)/place.odb
 KIT_REF = $(PDK_ROOT)/sky130A/libs.ref
 picture:
-	echo 'read_db $(PICTURE_ODB); write_def $(BUILD_DIR)/picture.def' > $(BUILD_DIR)/picture.tcl
+	echo 'read_db $(PICTURE_ODB); remove_fillers; write_def $(BUILD_DIR)/picture.def' > $(BUILD_DIR)/picture.tcl
 	openroad -exit -no_init $(BUILD_DIR)/picture.tcl > $(BUILD_DIR)/picture.log
 	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD_DIR)/picture.def $(BUILD_DIR)/picture.png \
 	    --lef $(KIT_REF)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
