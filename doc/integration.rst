@@ -230,3 +230,27 @@ revision's routed database: only the scheduler's grant logic and the register
 bit change, and their new flops sit on existing clock leaves and scan chains.
 Both revisions are handed off with the same set of views.
 
+
+What is and is not signed off
+-----------------------------
+
+The block is not signed off. The machine's sign-off command, run on the base
+revision's final database of a clean rebuild (run r16 of the run records),
+passes setup and hold at ss, tt and ff in the functional and the shift mode,
+clock pin slew, port register skew, DRC, LVS, antennas, IR drop, the netlist's
+equivalence with the RTL, the clock-domain crossings and the bench on the
+gate-level netlist. It does not pass:
+
+- the electrical limits: three pins just over the 1.5 ns slew limit at ss
+  (up to 1.504 ns) and one net just over its capacitance limit (82.52 fF
+  against 82.41 fF);
+- the die area: the outline is 5.82 mm2, sized for 30% utilization, against
+  the 4.58 mm2 of 48% that the specification names.
+
+Timing through the SRAMs, IR drop and power rest on the kit's typical-only
+SRAM views and on 4 mW for each active SRAM, so those figures are estimates.
+
+The live-view revision has not been laid out yet. Its ECO round, tried on a
+routed database of the base, routed the design again down to the router's
+count of zero, but it has not run on the base's final database, so no GDS,
+sign-off run or hand-off views of the revision exist.

@@ -159,3 +159,23 @@ that involves a macro is an estimate.
      - 0 routed; 4 met5 shorts left by the first repair round
      - not measured
      - r14-clean-run.rst
+   * - r15
+     - frozen RTL, live-view patch
+     - the live-view ECO's routing round on r14's routed database: cells laid over the room, changed nets routed alone, the room cleared, nets released through the global router, whole detailed route from incremental guides, whole global and detailed route (trials, 4 and 6 threads)
+     - not measured
+     - not measured
+     - not measured
+     - 48 edges, none in the ECO room (whole global route)
+     - 1,478 in the database after six passes (changed nets alone); router's count 0 after thirteen passes, one li1 marker in the database (whole route)
+     - not measured
+     - r15-eco-route-trials.rst
+   * - r16
+     - frozen RTL with the reset copy
+     - ``make -k -j3 signoff THREADS=11`` from a clean checkout of ``d6b62c6`` through the base's sign-off and hand-off; ECO stage stopped by hand
+     - +0.151 (sign-off); +0.164 in the flow's extraction; -0.738 routed
+     - 0.000 (sign-off)
+     - +0.072 (ff, sign-off)
+     - 144 segments (37.69% of capacity)
+     - 0 in sign-off
+     - 903,114 in sign-off (29.45% utilization in the flow)
+     - r16-clean-run.rst

@@ -7,36 +7,40 @@ chroma every 16 cycles, and hands the filtered samples to frame write-out. It is
 flat block in sky130hd (sky130_fd_sc_hd) at 80 MHz, with eight 512x32 and one 256x32
 SRAM macros, an AXI4-Lite register file on a 40 MHz configuration clock, and full scan.
 
-![run r11 after detailed routing](runs/r11-clocks-and-banks.png)
+![run r16, final database](runs/r16-clean-run.png)
 
 The design is **not signed off**, and not at the specified 48% utilization.
 Its layout is routed clean on an outline sized for 30% utilization, because no
 arrangement at the specified 48% routed.
-The whole `signoff run` of run r11, after its third repair round, passes
-setup and hold at every corner in both modes, DRC, LVS, antennas, the RTL
-comparison and 21 other groups, and stays open on electrical limits (33 slew
-misses at ss, worst 1.534 ns against 1.5 ns, and one capacitance miss) and
-clock pin slew (212.65 ps at tt on 18 pins against 150 ps). The figures below
-come from that run (RTL of commit `37ed521`, placement to detailed routing of
-commit `379907e`, the first repair round of `68d65c3`, the second of `24e4b72`
-and the third of `5980df6`, the last two run by hand) unless named otherwise.
+The whole `signoff run` of run r16, one `make signoff` from a clean checkout
+of commit `d6b62c6`, passes 25 groups, among them setup and hold at every
+corner in both modes, DRC, LVS, antennas and the RTL comparison. Its clock
+group failed only because nothing failed any more under the pending clock row
+(clock pin slew 106 ps at tt against 150 ps), and the row is removed. It
+stays open on electrical limits (3 pins at 1.503 to 1.504 ns against the
+1.5 ns slew limit at ss, and one net at 82.52 fF against 82.41 fF) and on the
+die area goal; its mutant group stopped on an error of the command's own
+runner ("Text file busy") and passed when run again alone. The figures below
+come from run r16 unless named otherwise.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock | 80 MHz (12.5 ns), setup at ss_100C_1v60 | met: +0.056 ns in sign-off (+0.060 ns in the flow's extraction) after the third repair round; -0.953 ns routed, -0.145 ns in sign-off after the second round | runs/r11 |
-| hold | at ss, tt and ff | met in both modes: +0.209 ns (ss), +0.100 ns (tt), +0.045 ns (ff) in sign-off after the third round; -0.023 ns at ff on one input port path after the second | runs/r11 |
+| clock | 80 MHz (12.5 ns), setup at ss_100C_1v60 | met: +0.151 ns in sign-off (+0.164 ns in the flow's extraction); -0.738 ns routed, before the three repair rounds | runs/r16 |
+| hold | at ss, tt and ff | met in both modes: +0.276 ns (ss), +0.115 ns (tt), +0.072 ns (ff) in sign-off | runs/r16 |
 | throughput | one block with its chroma per 16 cycles | 16 cycles (`FIGURE block_cycles`) | bench, test=workload |
 | stream switch | at most 5 idle filter cycles | 1 cycle (`FIGURE switch_idle_cycles`) | bench, test=workload, four, b2b |
-| loop | one segment a cycle, restructured cycle-exactly | the recurrence is spread over four register stages by the segment order, with one segment issued and written back every cycle and no bubble; output trace equal to the frozen RTL's (`4df1a7a`) and to the single-cycle plain form's (`e0efd73`) over 27,715 cycles, 17 ports. This reading of "the loop in one cycle" is for the block owner to accept | `make trace-match` |
-| size | about 36,000 cells | 83,763 cells after synthesis (635,000 um2), with `SAO_LANES` = 8, the smallest block (6 lanes synthesize larger). The estimate left out most of the slot storage: about 14,000 flops hold the samples of blocks in flight, and delay-driven mapping adds buffers and wide gates (runs/r01). Nothing is padded or cut to meet the estimate | runs/r01, runs/r10 |
-| outline | 48% utilization at 1.6:1 | missed: die sized for 30% at 1.59:1 (5.82 mm2); 26.0% after global placement, 28.66% after the clock tree, 29.9% final | runs/r10 |
-| routing | met1 to met5, clean | global routing at 36.9% of the track capacity (111 overflowing edges, kept); every detailed and incremental route clean in the database; sign-off's routing, DRC and LVS pass | runs/r11 |
-| antennas | none | none in sign-off (r10: 4 nets); the repair rounds check and repair antennas after each of their routes | runs/r11 |
-| clocks | trees from clk and cfg_clk, SRAMs balanced to the registers | sign-off: port registers at 5.70 ns mean at ss, port-register skew 0.254 ns against 0.5 ns, clock skew 0.86 ns as sign-off reports it; clock pin slew up to 212.65 ps at tt on 18 pins against 150 ps. The rebuilt tree stage reads 110 ps at tt and 0.578 ns register skew at ss on a global-route estimate (runs/r12, not routed) | runs/r11, runs/r12 |
-| static IR | 3% per rail, SRAMs at 4 mW | 0.326% on VDD and 0.334% on VSS (6.0 mV worst), fed at the met5 strap ends on the die edges; an estimate, since the SRAMs' power is the 4 mW figure | signoff, run r11 (third round) |
-| scan | full scan, eight chains | 15,070 flops on seven clk chains and one cfg_clk chain of 288; `make scan-sim` passes on r11's final database after its third round (2,176 shifts, 17,416 checks) and in CI on the placed one | runs/r11, CI |
-| coverage | 90% of lines and branches | 100% and 100% (1,354 lines, 500 branches) | signoff, run r09; passed again in r10 |
-| mutants | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 | signoff, runs r09 and r10 |
+| loop | one segment a cycle, restructured cycle-exactly | the recurrence is spread over four register stages by the segment order, with one segment issued and written back every cycle and no bubble; output trace equal to the frozen RTL's (`4df1a7a`) and to the single-cycle plain form's (`e0efd73`) over 27,715 cycles, 17 ports. This reading of "the loop in one cycle" is for the block owner to accept | `make trace-match`, run r16 |
+| size | about 36,000 cells | 83,754 cells after synthesis, with `SAO_LANES` = 8, the smallest block (6 lanes synthesize larger). The estimate left out most of the slot storage: about 14,000 flops hold the samples of blocks in flight, and delay-driven mapping adds buffers and wide gates (runs/r01). Nothing is padded or cut to meet the estimate | runs/r01, runs/r16 |
+| outline | 48% utilization at 1.6:1 | missed: die sized for 30% at 1.59:1 (5.82 mm2); 26.30% placed (`make check-floorplan`), 29.45% final | runs/r16 |
+| routing | met1 to met5, clean | global routing at 37.69% of the track capacity (144 overflowing edges, kept); the detailed route and every incremental route of the repair rounds clean in the database; sign-off's routing, DRC and LVS pass | runs/r16 |
+| antennas | none | none in sign-off; the repair rounds check and repair antennas after each of their routes | runs/r16 |
+| electrical | the Liberty limits at every corner | open: 3 pins over the slew limit at ss (worst 1.504 ns against 1.5 ns) and one net over its capacitance (82.52 fF against 82.41 fF), in both modes | runs/r16 |
+| clocks | trees from clk and cfg_clk, SRAMs balanced to the registers, clock pin slew 150 ps at tt | met: clock pin slew 106.24 ps at tt, none of 15,070 pins over; port register skew 0.269 ns at ss against 0.5 ns. `make clock-report`: core_clk registers at 4.930 ns mean with 0.693 ns of skew at ss, 2.813 ns and 0.400 ns at tt (r11: 1.228 ns and 0.618 ns); the SRAMs within the registers' spread | runs/r16 |
+| static IR | 3% per rail, SRAMs at 4 mW | 0.324% (5.8 mV worst), fed at the met5 strap ends on the die edges; an estimate, since the SRAMs' power is the 4 mW figure | sign-off, run r16 |
+| power | | 123.8 mW at tt on the workload; an estimate (the SRAMs' typical-only views) | sign-off, run r16 |
+| scan | full scan, eight chains | 15,070 flops on seven clk chains and one cfg_clk chain of 288; `make scan-sim` passes on r16's final database (2,176 shifts, 17,416 checks) and in CI on the placed one | runs/r16, CI |
+| coverage | 90% of lines and branches | 100% and 100% | sign-off, run r16 |
+| mutants | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 (runs r09, r10); in r16 the group passed when run again alone, with the same four survivors | sign-off |
 
 Timing that involves the SRAMs rests on the kit's typical-only view, derated by
 10%, so those slacks are estimates.
@@ -73,13 +77,13 @@ follows the thread count), so the 20-minute aim is not met.
 | `make cts` | clock trees without the builder's delay buffers, register leaves bounded, every group balanced on legal placement, repair |
 | `make groute` | global routing with layer RC fitted to extraction, clock groups balanced again on its parasitics, repair, antenna diodes |
 | `make route` | detailed routing, up to sixteen passes, then two rounds of antenna repair and routing again |
-| `make repair` | three incremental rounds on extracted parasitics: repair, cells moved out of npc.2 abutments, only the touched nets routed again and checked in the database (a marker left after three routes of its nets is listed and counted, for sign-off's DRC), antenna rounds; the last round splits the long nets still over their limits and repairs hold to a wider margin; then fill and the final database, DEF and netlist (`REPAIR=0` keeps the routed database up to fill) |
+| `make repair` | three incremental rounds on extracted parasitics: repair, cells moved out of npc.2 abutments, only the touched nets routed again and checked in the database (a marker left after three routes of its nets is listed and counted, for sign-off's DRC), antenna rounds; the last round repairs slew and capacitance to a 2% margin, splits the long nets still over their limits and repairs hold to a wider margin; then fill and the final database, DEF and netlist (`REPAIR=0` keeps the routed database up to fill) |
 | `make gds` | the GDS streamed from the final database |
 | `make handoff` | GDS, netlist, abstract LEF, pin order, the SDC of both modes, and SPEF and Liberty for each corner, one session a corner |
 | `make eco-src` | the live-view revision's sources: the frozen ones with `eco/*.patch` applied, in `build/eco/src/` |
 | `make eco-bench` | the live-view revision's twelve bench runs through `signoff run signoff/dbf_eco.toml --only lock,design,bench` |
 | `make eco-synth` | the live-view revision's netlist, by the base's synthesis script |
-| `make eco-final` | the live-view revision's layout: the edit list from both netlists (`scripts/eco_cones.py`), then one ECO round on the base's final database (`flow/eco.tcl`); `BASE_READY=1` takes the base's database as it stands |
+| `make eco-final` | the live-view revision's layout: the edit list from both netlists (`scripts/eco_cones.py`), then one ECO round on the base's final database (`flow/eco.tcl`: the edits, the new cells laid over the ECO room, repair of the changed nets, and the whole design routed again, globally and in detail); `BASE_READY=1` takes the base's database as it stands |
 | `make eco-gds`, `make eco-handoff` | the revision's GDS, and its hand-off views, with its pin order compared with the base's |
 | `make eco-signoff` | `signoff run signoff/dbf_eco.toml` and the scan shift simulation on the revision |
 | `make clock-report` | insertion delay and skew of both clocks at ss, tt and ff |
@@ -87,7 +91,7 @@ follows the thread count), so the 20-minute aim is not met.
 | `make xprop` | the four-state simulation of the RTL in Icarus |
 | `make check-floorplan` | the project's floorplan and scan target check on the placed database |
 | `make npc-selftest` | the self-test of `scripts/npc_pairs.py`, which judges abutting cells against npc.2 |
-| `make picture` | a small PNG of the placed (or a named) database |
+| `make picture` | a small PNG of the placed (or a named, `PICTURE_ODB=...`) database, fill cells left out |
 | `make trace-match` | the output trace of the RTL against the frozen RTL's and the single-cycle plain form's |
 | `make signoff` | both revisions to GDS, every sign-off check on each, the hand-off views of both, and our own checks; run it as `make -k`, so that a miss in one revision leaves the other's checks running |
 
@@ -108,24 +112,18 @@ runs pass, coverage and mutants above their bars), the edge loop in four stages
 proved by the trace match and reviewed (row G of the design review), full scan
 with eight chains checked by our own shift simulation on the final database,
 the four-state simulation, the clock tree stage with subtree and clock
-balancing, the constraints of both modes, and a flow that routes the block
-clean, repairs it on extracted parasitics, routes it again and streams the GDS
-(run r10). In the whole sign-off run of r10 these pass: lock, design, size,
-structure, equivalence, placement, bench, crossings, coverage, grid, parasitics,
-corners, power (125.5 mW at tt on the workload, an estimate since the SRAMs
-count at 4 mW), gate-level simulation, IR drop, exceptions, constrained, sdc,
-routing, macros, LVS, mutants, the RTL comparison, DRC and goals. The hand-off
-views (`make handoff`) were built from the final database of r10: GDS,
-netlist, abstract LEF, and SPEF, Liberty and SDC at ss, tt and ff, one session
-a corner. The hand-off now also writes the pin order (`scripts/pin_order.tcl`)
-and the SDC of both modes.
-
-Also closed: `make trace-match` compares with both the frozen RTL and the
-single-cycle plain form, and both are equal; the repair stage repairs the
-routed database in three incremental rounds and routes again only the touched
-nets (runs/r11, `flow/incremental.tcl`), and on r11 it closed setup, hold and
-antennas in sign-off; and the live-view revision's sources, bench and sign-off
-configuration (`eco/`, `signoff/dbf_eco.toml`) are in.
+balancing, the constraints of both modes, and a flow that rebuilds the block
+from a clean checkout to a clean routed and repaired database and its GDS
+(run r16: `make -k -j3 signoff THREADS=11`, build/ linked to an empty folder,
+4.5 hours from synthesis to the end of the base's sign-off). Run r16's sign-off
+closed setup and hold at every corner, DRC, LVS, antennas and clock pin slew;
+`make trace-match` compares with both the frozen RTL and the single-cycle plain
+form, and both are equal. The repair stage repairs the routed database in
+three incremental rounds and routes again only the touched nets, checked in
+the database after each route (runs/r11, r16). The hand-off views of the base
+(`make handoff`) were built from r16's final database: GDS, netlist, abstract
+LEF, the SDC of both modes, and SPEF and Liberty at ss, tt and ff, one session
+a corner, with the pin order equal to `doc/pin_order.csv`.
 
 Open, with figures in `signoff/pending` and the run records:
 
@@ -135,46 +133,39 @@ Open, with figures in `signoff/pending` and the run records:
   long edges route, but four banks and three gaps need the width of the outline
   for 30% at 1.6:1, a die of 5.82 mm2 against the die area goal of 4.58 mm2.
   Whether the target stays at this cell count is the block owner's call.
-- No `make signoff` from a clean checkout has reached sign-off yet. The run
-  of commit `6ccdd8a` (runs/r14, `make -k -j3 signoff THREADS=11`, build/
-  linked to an empty folder) repeated r12's trial figures up to global
-  routing, routed clean in 65 minutes (-0.738 ns extracted at ss, hold
-  +0.022 ns at ff), and then stopped in the first repair round: one rerouted
-  net came back three times with the same four met5 shorts against a VSS
-  strap. The incremental route now lists and counts such leftovers
-  (`violations_left` in the stage report) and goes on, so that sign-off's
-  DRC judges them, and the run went on from the same folder at commit
-  `c2ed346`; the four shorts stayed after a third route with another
-  ripup seed, and the run was stopped by hand in its first repair round
-  because it could not reach sign-off before this state was committed. The
-  figures in the table above are therefore still run r11's. The guide had
-  put the wire on met5 where the strap leaves no track; the incremental
-  route now moves such a net's met5 guides to met3 before routing it again,
-  which a trial on one net of r14's routed database routed clean, but the
-  repair stage has not run with it yet. The next step is the same clean
-  run from the start.
-- Electrical limits: 33 slew misses at ss (worst 1.534 ns against 1.5 ns) and
-  one capacitance miss (50.06 fF against 48.53 fF) in sign-off after r11's
-  third round, against 82 and 17 in r10.
-- Clock pin slew: 212.65 ps at tt on 18 pins against 150 ps, a leaf of the luma
-  filter's first stage spanning 780 um, in r11. The rebuilt tree stage read
-  110 ps at tt on a global-route estimate (runs/r12).
+- Electrical limits: 3 slew misses at ss (worst 1.504 ns against 1.5 ns) and
+  one capacitance miss (82.52 fF against 82.41 fF) in r16's sign-off, against
+  33 and 1 in r11. The flow's own extraction read the worst pin at 1.50 ns
+  and did not list the net, so the last repair round now repairs to a 2%
+  margin of the limits (commit `d076780`); that has not run yet, and needs the
+  repair stage again.
+- In r16's first repair round one rerouted net (`net22179`) came back with the
+  same met5 shorts against a VSS strap until its met5 guides were moved to
+  met3 on the third route, and again after the first antenna round; the round
+  took 73 minutes. The guides now go down at the first route again (not run
+  yet). The router's own count stays near 1,520 in that round (markers that
+  the database does not have), so each of its routes runs all its passes.
+- r16's mutant group stopped on an error of the sign-off command's own runner
+  ("Text file busy" when it started a bench script), with the hand-off and a
+  trial running beside it; run again alone on the same commit it passed. This
+  is the command's, not the design's, and is not listed as a pending row
+  because the group passes when it runs.
 - The live-view revision: its RTL and bench patches, model and documents are
   in, and its twelve bench runs pass (`make eco-bench`: block_cycles 16,
-  switch_idle_cycles 1 with priority in use). Its routing round is not
-  closed (runs/r13): on r11's database and on r14's routed database the
-  router's markers gather in the square of the new cells (5,407 of 8,851
-  after one pass on r11; 3,542 of 4,304 after five passes on r14 with the
-  cells moved into the ECO room, and 1,867 of 3,770 in the square beside it
-  with the cells where they are wanted), and the count stays near 4,300.
-  The check of the written database after six passes found 2,638 markers,
-  2,628 of them in the room's square: met1 and met2 run out where the new
-  cells are packed. The script now moves the cells into the room, which
-  moved the markers with them; the next trial spreads them over the room
-  and the rows around it. A pin swap inside the ECO's repair stopped it
-  on a held net (ODB-0372); its repair now only sizes and buffers. The make
-  targets for the revision have not run end to end, and neither its
-  sign-off, the hand-off of both revisions, nor release 1.0 is done.
+  switch_idle_cycles 1 with priority in use). Its routing round did not
+  converge while it routed only the changed nets among the base's wires
+  (runs/r13, r15: 1,478 real markers after six passes at best, all in the ECO
+  room's square) or took the changed nets' guides from the global router's
+  incremental mode, which counts every old wire as still there. The ECO
+  script now routes the whole design again, globally and in detail, from the
+  edited database (commit `805a8f7`); on r14's routed database that route
+  converged in 13 passes (runs/r15). It has not run on r16's final database:
+  r16's ECO stage, of the version before, was stopped by hand as it started.
+  The revision's GDS, sign-off and hand-off views, the comparison of the two
+  pin orders, and release 1.0 are not done.
+- `global_route -end_incremental` writes its congestion report to a file in
+  the working folder whose name is one control character, not to the name
+  that it is given; the file is ignored (`.gitignore`).
 - Four mutants survive while the bars are met: `par_word_valid` without its
   reset, bit 7 of `dp3` in `dp_margin`, the `la_ready` bank count and
   `row_stream` loaded on every cycle but a grant. For each, an argument from
