@@ -181,7 +181,14 @@ What follows
 ------------
 
 - Electrical: the last repair round now repairs slew and capacitance to a 2%
-  margin (``d076780``), which needs the repair stage again (about two hours).
+  margin (``d076780``). A trial of that round alone (``flow/repair.tcl`` of
+  ``7ea18ca``, ``ROUND=3``, 8 threads) on r16's second-round database split
+  14 nets (15 in r16), made 62 cells, resized 6 and moved 16, routed 156 nets
+  again and left no marker in the database, in 29.2 minutes; the flow's own
+  extraction then listed no slew or capacitance miss (r16: one pin at
+  1.50 ns), with setup +0.168 ns at ss and hold +0.080 ns at ff. Sign-off has
+  not run on that database, and the clean run that includes the change needs
+  the repair stage again (about two hours).
 - The met5 shorts of ``net22179``: the guides now go down to met3 at the
   first route again, which saves two routes of the first round.
 - The ECO round of ``805a8f7`` (whole route) converged in trial r15 and runs

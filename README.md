@@ -137,8 +137,10 @@ Open, with figures in `signoff/pending` and the run records:
   one capacitance miss (82.52 fF against 82.41 fF) in r16's sign-off, against
   33 and 1 in r11. The flow's own extraction read the worst pin at 1.50 ns
   and did not list the net, so the last repair round now repairs to a 2%
-  margin of the limits (commit `d076780`); that has not run yet, and needs the
-  repair stage again.
+  margin of the limits (commit `d076780`). A trial of that round alone on
+  r16's second-round database left no miss in the flow's own extraction
+  (runs/r16); sign-off has not run on it, and the clean run with the change
+  needs the repair stage again.
 - In r16's first repair round one rerouted net (`net22179`) came back with the
   same met5 shorts against a VSS strap until its met5 guides were moved to
   met3 on the third route, and again after the first antenna round; the round
@@ -178,4 +180,5 @@ Open, with figures in `signoff/pending` and the run records:
   nothing else running, with its three parts side by side (37 minutes in
   series before), over the 20-minute aim; global placement alone takes 19 to
   25 minutes. Clean clones of `32bccc0`, `3d2b660` and `c2f0731` passed in 29, 26
-  and 28 minutes, the first beside two layout runs.
+  and 28 minutes, the first beside two layout runs, and `6e99579` in 35 minutes
+  with an empty HOME beside two layout trials of 6 and 8 threads.
