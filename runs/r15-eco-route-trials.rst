@@ -118,6 +118,12 @@ the cells' own layer, which the router does not draw). From the destroyed
 wires to the end of the thirteenth pass took about 65 minutes on 6 threads
 (the global route 2 of them), beside the clean run on 11.
 
+Antennas were then over the ratio, and the first antenna round's route
+(repair_antennas, then the detailed router) went 74,992, 37,061 and 33,082
+over its first three passes, as the base's route stage's own first antenna
+round started at 45,896 and ended at 0. The trial was stopped there, so
+fill, the final database and its timing were not reached.
+
 The edit list and the ECO's repair are those of the earlier trials: 173
 gates and 23 registers, 5 of the gates recycled from freed ones, the room
 41.9% full after legalization.
