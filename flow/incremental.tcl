@@ -147,12 +147,20 @@ proc incremental_lower_guides {markers} {
 }
 
 proc incremental_route {work name passes} {
+    global incremental
     incremental_detailed_route $work $name $passes
     set rounds 3
+    set previous {}
     for {set round 0} {$round < $rounds} {incr round} {
         set markers [incremental_new_markers $work/${name}_check.rpt]
         puts "incremental: $name, [dict size $markers] violations in the database"
         if {![dict size $markers]} return
+        # The same markers after a route again: an unseeded route repeats itself, so the
+        # seeded route comes next (the ECO's trial on run r14's database: one li1 marker
+        # through all three routes).
+        set keys [lsort [dict keys $markers]]
+        if {$round > 0 && $keys eq $previous} { set round [expr {$rounds - 1}] }
+        set previous $keys
         set nets [lsort -unique [concat {*}[dict values $markers]]]
         puts "incremental: $name, [incremental_unroute $nets] nets of those violations routed again"
         set lowered [incremental_lower_guides $markers]
@@ -168,6 +176,9 @@ proc incremental_route {work name passes} {
         close $file
         incr ::incremental_left $left
         puts "incremental: WARNING $name left $left violations in the database, listed in ${name}_left.rpt"
+        # They are counted once: the later routes of the session (the antenna rounds) take
+        # them as the database's own and do not route their nets again for them.
+        dict for {marker nets} $markers { dict set incremental markers $marker $nets }
     }
 }
 
