@@ -44,10 +44,18 @@ eco-edits: eco-synth $(ECO_BASE_STAGE)
 	    --final $(BUILD_DIR)/final.v $(ECO_LIBERTY) \
 	    --edits $(ECO_BUILD)/eco_edits.txt --report $(ECO_BUILD)/eco_cones.rpt
 
+# The ECO script edits, places and routes; the base's last repair round, started on that
+# routed database, repairs it on its extracted parasitics, fills it and writes the views.
+ECO_ROOM_NETS ?= 1
 eco-final: eco-edits
-	@$(STAGE) $(ECO_BUILD)/final.odb flow/eco.tcl flow/incremental.tcl $(FLOW_COMMON) constraints/func.sdc \
-	    $(ECO_BUILD)/eco_edits.txt $(BUILD_DIR)/final.odb -- "$(SETTINGS)" -- \
-	    env BUILD_DIR=$(ECO_BUILD) BASE_DIR=$(BUILD_DIR) $(OPENROAD) -log $(ECO_BUILD)/eco.log flow/eco.tcl
+	@$(STAGE) $(ECO_BUILD)/final.odb flow/eco.tcl flow/incremental.tcl flow/extract.tcl flow/repair.tcl \
+	    flow/npc.tcl flow/scan.tcl flow/groute_common.tcl scripts/npc_pairs.py $(FLOW_COMMON) \
+	    constraints/func.sdc $(ECO_BUILD)/eco_edits.txt $(BUILD_DIR)/final.odb \
+	    -- "$(SETTINGS) ECO_ROOM_NETS=$(ECO_ROOM_NETS)" -- \
+	    sh -c 'export BUILD_DIR=$(ECO_BUILD) && \
+	    BASE_DIR=$(BUILD_DIR) ECO_ROOM_NETS=$(ECO_ROOM_NETS) $(OPENROAD) -log $(ECO_BUILD)/eco.log flow/eco.tcl && \
+	    STAGE=eco_routed $(OPENROAD) -log $(ECO_BUILD)/extract.log flow/extract.tcl && \
+	    ROUND=3 START=eco_routed REPAIR=1 $(OPENROAD) -log $(ECO_BUILD)/repair3.log flow/repair.tcl'
 
 eco-gds: eco-final
 	@$(STAGE) $(ECO_BUILD)/final.gds scripts/stream_gds.py $(ECO_BUILD)/final.odb -- "$(SETTINGS)" -- \
@@ -67,10 +75,14 @@ eco-handoff: eco-gds handoff
 	diff $(BUILD_DIR)/handoff/pin_order.csv $(ECO_BUILD)/handoff/pin_order.csv
 
 # The revision's sign-off and scan shift simulation. make signoff runs them with the base's.
+# The live-view change adds 19 registers on clk, and each joins the chain of the register
+# nearest it (18 of them chain 2 on run r16's database), so the core chains may differ by
+# up to 19 flops more than the base's one.
+ECO_SCAN_SPREAD := 20
 eco-signoff: eco-gds
 	status=0; \
 	$(SIGNOFF) run signoff/dbf_eco.toml -D base=$(BUILD_DIR) -D build=$(ECO_BUILD) --record || status=1; \
-	$(MAKE) scan-sim SCAN_ODB=$(ECO_BUILD)/final.odb SCAN_DIR=$(ECO_BUILD)/scan || status=1; \
+	$(MAKE) scan-sim SCAN_ODB=$(ECO_BUILD)/final.odb SCAN_DIR=$(ECO_BUILD)/scan SCAN_SPREAD=$(ECO_SCAN_SPREAD) || status=1; \
 	exit $$status
 
 signoff: eco-signoff eco-handoff

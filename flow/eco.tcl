@@ -803,73 +803,86 @@ if {!$route} {
 }
 
 # routing round
-# Every signal net but the clock trees' is routed again, globally and then in detail, as
-# the base's own stages route it; the clock trees keep their wires. Routing the changed
-# nets alone among the base's wires left real markers where the new cells sit (runs/r15:
-# 1,478 in the database after six passes with the cells laid over the room, 2,638 with
-# them packed into its middle), and so did a whole detailed route that took the changed
-# nets' guides from the global router's incremental mode (1,022 of the router's 1,584
-# markers in the room's square after six passes): that mode counts the wires of every
-# net routed when it opens against its capacity, so the new guides were laid as if the
-# old wires were all still there.
+# The base's wires stay, but for the nets that the change touches and those that pass
+# over the ECO room. Those lose their wires: every net with a changed pin list or a pin
+# on a new, resized or moved cell (the clock leaves that take the new registers too),
+# every net whose guides cross the room widened by 10 um, where the new cells now sit
+# under the base's wires, and every net that the router's check finds on a new cell's
+# shapes. The global router then routes the whole design from the start, so that the
+# guides of the cleared nets count every other net where the base's own global route put
+# it, which is where its wires lie. Guides from the global router's incremental mode
+# counted the wires taken away by hand as still there, and no round that routed the
+# changed nets on them converged (runs/r15: 1,478 markers left after six passes); a whole
+# route from fresh guides converged in thirteen passes (r15) but routed every net anew,
+# which put 753 nets over the antenna ratio and took 4,340 diodes, far over the ECO's
+# budget of added cells.
+# The antenna rounds repair to a smaller margin than the base's stages: every diode is an
+# added cell, and the check after each round finds a net that the route takes over again.
+set eco_antenna_margin 10
 set route_start [clock seconds]
-set cleared 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK} || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr cleared
+set room_nets [expr {[info exists ::env(ECO_ROOM_NETS)] ? $::env(ECO_ROOM_NETS) : 1}]
+
+# nets whose pins changed, and the markers that new or resized cells make on wires kept
+proc clear_changed_nets {check} {
+    global build_dir
+    set names [lsort -unique [lmap net [dict keys [changed_nets]] {
+        expr {[$net getSigType] in {POWER GROUND} ? [continue] : [$net getName]}}]]
+    set cleared [incremental_unroute $names]
+    set markers [expr {$check ? [incremental_new_markers $build_dir/eco_placed_check.rpt] : {}}]
+    set marked [incremental_unroute [lsort -unique [concat {*}[dict values $markers]]]]
+    puts "eco: [llength $names] changed nets to route, $cleared of them had wires, and $marked more\
+        on [dict size $markers] markers of the check"
+    return [expr {$cleared + $marked}]
 }
-puts "eco: the wires of $cleared signal nets are taken away"
+
+set crossing 0
+if {$room ne "" && $room_nets} {
+    set widen [expr {10 * $dbu}]
+    set x0 [expr {[$room xMin] - $widen}]
+    set y0 [expr {[$room yMin] - $widen}]
+    set x1 [expr {[$room xMax] + $widen}]
+    set y1 [expr {[$room yMax] + $widen}]
+    set names {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+                lappend names [$net getName]
+                break
+            }
+        }
+    }
+    set crossing [incremental_unroute $names]
+    puts "eco: the wires of $crossing nets over the room are taken away"
+}
+set cleared [expr {$crossing + [clear_changed_nets 0]}]
 source flow/groute_common.tcl
 route_globally
+
+set to_route [expr {[incremental_unrouted_count] - [dict get $incremental unrouted]}]
 set passes [expr {[info exists ::incremental_passes] ? $::incremental_passes : 20}]
 incremental_route $build_dir eco_route $passes
 for {set round 0} {$round < 2 && [check_antennas] > 0} {incr round} {
-    repair_antennas -iterations 1 -ratio_margin $antenna_margin -allow_congestion
+    repair_antennas -iterations 1 -ratio_margin $eco_antenna_margin -allow_congestion
     incremental_route $build_dir eco_antenna$round $passes
 }
 check_antennas -report_file $build_dir/eco_route_antennas.rpt
-set result [format "%d signal nets routed again, %d violations left in the database, %.1f minutes" \
-    $cleared $::incremental_left [expr {([clock seconds] - $route_start) / 60.0}]]
+set result [format "%d nets routed, %d violations left in the database, %.1f minutes" \
+    $to_route $::incremental_left [expr {([clock seconds] - $route_start) / 60.0}]]
 puts "eco: routing round, $result"
 set minutes(route) [minutes_since $start]
-write_db $build_dir/eco_routed.odb
 set unrouted [expr {[incremental_unrouted_count] - [dict get $incremental unrouted]}]
 if {$unrouted} { error "eco: $unrouted nets left unrouted by the routing round" }
 
-# fill
-# The padding was for legalization only. Antenna diodes may since have landed in it, so it
-# is cleared before fill closes the rows and the placement is checked.
-set_placement_padding -masters $tie_cell -left 0 -right 0
-set padded [lmap inst [$block getInsts] {
-    expr {[dict exists $before [$inst getName]] ? [continue] : [sta::find_instance [$inst getName]]}}]
-set_placement_padding -instances $padded -left 0 -right 0
-filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-global_connect
-check_placement -verbose
-design_is_routed -verbose
-check_antennas -report_file $build_dir/eco_antennas.rpt
-
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
-write_verilog $build_dir/final.v
-write_verilog -include_pwr_gnd $build_dir/final_power.v
-
-# final figures
-# Extraction reorders the wires, so it comes after the database is written.
-set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
-foreach {corner rules} {slow max fast min} {
-    define_process_corner -ext_model_index 0 $corner
-    extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
-    write_spef $build_dir/final_$corner.spef
-}
-foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/final_$corner.spef
-}
-set minutes(extract) [minutes_since $start]
-report_checks -path_delay max -corner slow -format full_clock_expanded -fields {slew cap fanout} \
-    -digits 3 > $build_dir/final.paths
-report_checks -path_delay min -corner fast -format full_clock_expanded -digits 3 >> $build_dir/final.paths
-write_report [concat [eco_counts] [timing_figures final] \
+# The round ends here. The last repair round of the base's repair stage takes the routed
+# database on, in sessions of its own: extraction, then timing and electrical repair on
+# the extracted parasitics with its incremental route, fill and the final views. The
+# changed paths need it: the repair at placement read the grant path through the new
+# cells at +0.205 ns at ss and the routed wires at -0.874 ns (the trial on run r16's
+# database), and a repair on the global routes of the whole design read hold 0.96 ns
+# worse than the base's routed wires, on nets that the ECO did not touch.
+write_db $build_dir/eco_routed.odb
+write_report [concat [eco_counts] \
     [list [format "%-32s %s" "routing round" $result]] \
-    [lmap step {begin edits repair route extract} {format "%-32s %8s min" "minutes to $step" $minutes($step)}]]
+    [lmap step {begin edits repair route} {format "%-32s %8s min" "minutes to $step" $minutes($step)}]]

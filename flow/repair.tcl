@@ -12,7 +12,9 @@ source flow/scan.tcl
 source flow/incremental.tcl
 set ::clock_tree_built 1
 set round $::env(ROUND)
-set start [dict get {1 routed 2 repaired 3 repaired2} $round]
+# START names another database for a round to start from: the live-view ECO ends with the
+# last round on its own routed database.
+set start [expr {[info exists ::env(START)] ? $::env(START) : [dict get {1 routed 2 repaired 3 repaired2} $round]}]
 load_stage $start
 
 # Paths that start at the test pins themselves are never timed in sign-off, where both
@@ -245,6 +247,8 @@ report_checks -path_delay min -corner fast -format full_clock_expanded -digits 3
 
 stage_report final $build_dir/final.rpt 0
 set report [open $build_dir/final.rpt a]
-puts $report [exec cat $build_dir/repaired.rpt $build_dir/repaired2.rpt]
+set earlier [lmap name {repaired repaired2 eco} {
+    expr {[file exists $build_dir/$name.rpt] ? "$build_dir/$name.rpt" : [continue]}}]
+if {[llength $earlier]} { puts $report [exec cat {*}$earlier] }
 puts $report [join $figures \n]
 close $report

@@ -5,6 +5,9 @@ PDK_ROOT ?= /opt/pdk
 SCAN_ODB ?= build/dbf/final.odb
 SCAN_DIR := build/scanwork
 SCAN_JOBS ?= 3
+# The core chains are stitched to lengths that differ by one flop at most. A revision that
+# adds registers to the chains nearest them may allow more (eco/eco.mk).
+SCAN_SPREAD ?= 1
 SCAN_KIT = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
 SCAN_LIBERTY = $(SCAN_KIT)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 SCAN_MACRO_MODELS = $(shell $(PYTHON) -c 'import json; print(" ".join(macro["model"] for macro in json.load(open("design.json"))["macros"]))')
@@ -28,7 +31,8 @@ endef
 
 # $(call scan_check,work folder)
 define scan_check
-	$(PYTHON) tests/scan/scan_chains.py check $1/netlist.v --models $(SCAN_PIN_MODELS) --out $1
+	$(PYTHON) tests/scan/scan_chains.py check $1/netlist.v --models $(SCAN_PIN_MODELS) --out $1 \
+		--max-spread $(SCAN_SPREAD)
 	SCAN_LIBERTY=$(SCAN_LIBERTY) SCAN_MACRO_MODELS="$(SCAN_MACRO_MODELS)" \
 		SCAN_NETLIST=$1/netlist.v SCAN_FLAT=$1/flat.v \
 		yosys -q -l $1/flatten.log -c tests/scan/flatten.tcl > /dev/null 2>&1 \

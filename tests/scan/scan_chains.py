@@ -320,7 +320,7 @@ def describe(driver, netlist):
     return f"port {driver[1]}"
 
 
-def trace(design):
+def trace(design, spread=1):
     netlist = design.netlist
     errors = design.errors
 
@@ -390,8 +390,9 @@ def trace(design):
             errors.append(f"chain {chain} holds {len(wrong)} flops not on {CHAIN_CLOCKS[chain]}, "
                           f"for example {wrong[0]} on {clock_of.get(wrong[0])}")
     core_lengths = [len(chains[chain][0]) for chain in range(CHAINS) if chain != CFG_CHAIN]
-    if max(core_lengths) - min(core_lengths) > 1:
-        errors.append(f"core chain lengths differ by more than one flop: {core_lengths}")
+    if max(core_lengths) - min(core_lengths) > spread:
+        errors.append(f"core chain lengths differ by more than {'one flop' if spread == 1 else f'{spread} flops'}: "
+                      f"{core_lengths}")
 
     return chains, flops, gates
 
@@ -436,7 +437,7 @@ def check(args):
         print(f"scan: the netlist holds module {netlist.name}, not dbf_top")
         return 1
     design = Design(netlist, read_directions(args.models))
-    chains, flops, gates = trace(design)
+    chains, flops, gates = trace(design, args.max_spread)
 
     print(f"scan: {len(netlist.cells)} cells, {len(flops)} scan flops, {len(gates)} clock gates")
     for chain, (order, end) in enumerate(chains):
@@ -530,6 +531,8 @@ def main():
     checking.add_argument("netlist")
     checking.add_argument("--models", nargs="+", required=True)
     checking.add_argument("--out", required=True)
+    checking.add_argument("--max-spread", type=int, default=1,
+                          help="largest difference between the core chains' lengths (1: balanced)")
     breaking = commands.add_parser("corrupt")
     breaking.add_argument("kind", choices=["cut", "cross", "length", "reset"])
     breaking.add_argument("netlist")
