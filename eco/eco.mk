@@ -53,7 +53,7 @@ eco-final: eco-edits
 	    constraints/func.sdc $(ECO_BUILD)/eco_edits.txt $(BUILD_DIR)/final.odb \
 	    -- "$(SETTINGS) ECO_ROOM_NETS=$(ECO_ROOM_NETS)" -- \
 	    sh -c 'export BUILD_DIR=$(ECO_BUILD) && \
-	    BASE_DIR=$(BUILD_DIR) ECO_ROOM_NETS=$(ECO_ROOM_NETS) $(OPENROAD) -log $(ECO_BUILD)/eco.log flow/eco.tcl && \
+	    BASE_ODB=$(BUILD_DIR)/final.odb ECO_ROOM_NETS=$(ECO_ROOM_NETS) $(OPENROAD) -log $(ECO_BUILD)/eco.log flow/eco.tcl && \
 	    STAGE=eco_routed $(OPENROAD) -log $(ECO_BUILD)/extract.log flow/extract.tcl && \
 	    ROUND=3 START=eco_routed REPAIR=1 $(OPENROAD) -log $(ECO_BUILD)/repair3.log flow/repair.tcl'
 

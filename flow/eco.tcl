@@ -1,16 +1,19 @@
 # Functional ECO on the base's final database, from the edit list of scripts/eco_cones.py
-
+#
 # BUILD_DIR is the revision's own folder, with its synthesized netlist, views and edit
-# list, and BASE_DIR the base revision's. ECO_ROUTE=0 stops after legalization, with the
-# new nets unrouted, for a quick look at counts and timing.
+# list, and BASE_ODB the base revision's final database, named in full so that a session
+# never edits a database that it was not given. The script ends with the routed database
+# (eco_routed.odb); make eco-final then runs the base's last repair round on it. ECO_ROUTE=0
+# stops after legalization, with the new nets unrouted, for a quick look at counts and
+# timing. ECO_ROOM_NETS=1 also routes again every net over the ECO room.
 source flow/setup.tcl
 source flow/incremental.tcl
 set ::clock_tree_built 1
-set base_dir [expr {[info exists ::env(BASE_DIR)] ? $::env(BASE_DIR) : "build/dbf"}]
+if {![info exists ::env(BASE_ODB)]} { error "eco: BASE_ODB must name the base revision's final database" }
 set route [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : 1}]
 set start [clock seconds]
 read_libraries
-read_db $base_dir/final.odb
+read_db $::env(BASE_ODB)
 read_constraints
 set_layers
 set_placement_padding -masters $tie_cell -left 1 -right 1
