@@ -46,7 +46,7 @@ eco-edits: eco-synth $(ECO_BASE_STAGE)
 
 # The ECO script edits, places and routes; the base's last repair round, started on that
 # routed database, repairs it on its extracted parasitics, fills it and writes the views.
-ECO_ROOM_NETS ?= 1
+ECO_ROOM_NETS ?= 0
 eco-final: eco-edits
 	@$(STAGE) $(ECO_BUILD)/final.odb flow/eco.tcl flow/incremental.tcl flow/extract.tcl flow/repair.tcl \
 	    flow/npc.tcl flow/scan.tcl flow/groute_common.tcl scripts/npc_pairs.py $(FLOW_COMMON) \

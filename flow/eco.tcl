@@ -806,24 +806,26 @@ if {!$route} {
 }
 
 # routing round
-# The base's wires stay, but for the nets that the change touches and those that pass
-# over the ECO room. Those lose their wires: every net with a changed pin list or a pin
-# on a new, resized or moved cell (the clock leaves that take the new registers too),
-# every net whose guides cross the room widened by 10 um, where the new cells now sit
-# under the base's wires, and every net that the router's check finds on a new cell's
-# shapes. The global router then routes the whole design from the start, so that the
-# guides of the cleared nets count every other net where the base's own global route put
+# The base's wires stay but for the nets that the change touches: every net with a changed
+# pin list or a pin on a new, resized or moved cell (the clock leaves that take the new
+# registers too), and every net that the router's check finds on a new cell's shapes.
+# Those lose their wires, and the global router then routes the whole design from the
+# start, so that their guides count every other net where the base's own global route put
 # it, which is where its wires lie. Guides from the global router's incremental mode
 # counted the wires taken away by hand as still there, and no round that routed the
 # changed nets on them converged (runs/r15: 1,478 markers left after six passes); a whole
-# route from fresh guides converged in thirteen passes (r15) but routed every net anew,
-# which put 753 nets over the antenna ratio and took 4,340 diodes, far over the ECO's
-# budget of added cells.
-# The antenna rounds repair to a smaller margin than the base's stages: every diode is an
-# added cell, and the check after each round finds a net that the route takes over again.
+# route from fresh guides converged (r15) but routed every net anew, which put 753 nets
+# over the antenna ratio (4,340 diodes). On r16's database the changed nets alone (317, of
+# which 118 had wires) routed clean in fourteen passes with 10 nets over the antenna ratio;
+# with the 513 nets over the room cleared as well (ECO_ROOM_NETS=1), in eight passes with
+# 37 (runs/r18).
+# The antenna rounds repair to a margin of 10%, not the base's 30%: they concern a few
+# rerouted nets, and the check after each round's route finds a net that the route takes
+# over the limit again (r18: 16 and 14 diodes in two rounds, against 138 for 47 nets at
+# 30% when the room's nets were routed too).
 set eco_antenna_margin 10
 set route_start [clock seconds]
-set room_nets [expr {[info exists ::env(ECO_ROOM_NETS)] ? $::env(ECO_ROOM_NETS) : 1}]
+set room_nets [expr {[info exists ::env(ECO_ROOM_NETS)] ? $::env(ECO_ROOM_NETS) : 0}]
 
 # nets whose pins changed, and the markers that new or resized cells make on wires kept
 proc clear_changed_nets {check} {
