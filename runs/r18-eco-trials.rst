@@ -69,11 +69,42 @@ Two ideas that were dropped
 B: changed nets only
 --------------------
 
-``ECO_ROOM_NETS=0``: only the changed nets lose their wires (118), the fresh
-global route as in A, the antenna rounds at a margin of 10%, then extraction
-and the base's last repair round (``ROUND=3 START=eco_routed``).
+``ECO_ROOM_NETS=0``, commit ``f328c4a``'s flow: only the changed nets are
+routed (317, of which 118 had wires), on the fresh global route as in A, with
+the antenna rounds at a margin of 10%; then extraction and the base's last
+repair round on the routed database (``ROUND=3 START=eco_routed``), which fills
+it and writes the final views. Run by hand in that order (``eco.tcl``,
+``extract.tcl``, ``repair.tcl``), as ``make eco-final`` chains them.
 
 - The router's count went 2,493, 1,304, 1,267, 925, 583, 430, 336, 163, 111,
   92, 22, 20, 3, 0 (fourteen passes); the check of the database found nothing.
-- ``check_antennas`` found 10 nets over the ratio, against A's 37; the repair
-  put in 16 diodes.
+- ``check_antennas`` found 10 nets over the ratio, against A's 37; the first
+  round put in 16 diodes (its route: 691, 351, 317, 131, 106, 97, 97, 1, 0),
+  the second found 2 nets and put in 14. The script's count of added cells is
+  227 (191 of the edit list, 6 buffers and 30 diodes); the routing round took
+  60.9 minutes on 4 threads, the whole script 64.7.
+- The extraction of the routed database read setup -1.459 ns at ss (TNS
+  -100.5 ns, 186 endpoints), hold +0.292 ns (ss) and +0.079 ns (ff).
+- The last repair round: 23 slew and 1 capacitance misses repaired (21 gates
+  resized, 1 buffer), 1 net split, setup repaired to +0.154 ns on the
+  extracted parasitics with 66 gates sized up, 2 cloned and 20 pin swaps (the
+  round adds no buffers for setup), 1 hold buffer; 5 cells new, 76 resized,
+  231 nets routed again, clean in the database after one route again, two
+  antenna rounds (17 and 3 diodes). 52.3 minutes on 4 threads.
+- The extraction of the final database read setup -0.410 ns at ss (TNS
+  -10.58 ns), hold +0.292 ns (ss) and +0.080 ns (ff), and 6 pins at 1.50 to
+  1.51 ns against the slew limit of 1.5 ns. The worst path runs from
+  ``sched.event_second[12]`` through a base hold buffer (1.14 ns), the
+  scheduler's logic, four of the new gates and the grant logic to
+  ``sched.open[0]``.
+
+Where it stands
+---------------
+
+The route of the changed nets converges, and the frozen items, equivalence,
+LVS and DRC pass on the revision (A). Setup at ss does not: the new decision
+logic still sits on the grant path (``priority_take`` needs the live
+``candidate`` and ``priority_ready`` of the registered stream), and the last
+repair round, which sizes but adds no buffers, closes it on its own
+extraction and loses 0.56 ns to its own route. A trial with the repair at
+placement to a margin of 1.0 ns (trial C) is running beside the clean run.
