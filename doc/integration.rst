@@ -200,7 +200,10 @@ Scan
 
 There are eight chains, each from ``scan_in[i]`` to ``scan_out[i]``. Chains 0
 to 6 hold the ``clk`` flops and are balanced in length, and chain 7 holds the
-``cfg_clk`` flops. ``scan_en`` selects shift and opens every clock gate.
+``cfg_clk`` flops. In the live-view revision each new register joins the chain
+of the register nearest it, so that its chains are no longer balanced: on the
+ECO of run r19 chain 2 holds 18 flops more than the shortest, and shift takes
+that many cycles more. ``scan_en`` selects shift and opens every clock gate.
 ``test_mode`` bypasses the reset synchronisers, so the resets come straight
 from their pins, and must stay high through scan test. Shift runs at 20 MHz on
 both clocks. In functional mode both ``scan_en`` and ``test_mode`` must be held
@@ -230,27 +233,32 @@ revision's routed database: only the scheduler's grant logic and the register
 bit change, and their new flops sit on existing clock leaves and scan chains.
 Both revisions are handed off with the same set of views.
 
+The revision adds 23 registers. On ``cfg_clk``, the four priority bits
+(``regs.stream_priority[3:0]``), written with ``SCTRL`` and read back in it. On
+``clk``, the scheduler's live-view state: the counts of grants passed over for
+each stream (``sched.passed``, two bits a stream), the streams that waited at
+the last grant (``sched.waiting_before``), the registered decision
+(``sched.priority_due``, ``sched.priority_stream``), the last prioritized
+stream granted (``sched.priority_last``) and the grant of the cycle before
+(``sched.granted``, ``sched.granted_priority``). No port, register address,
+reset or clock changes.
+
 
 What is and is not signed off
 -----------------------------
 
 The block is not signed off. The machine's sign-off command, run on the base
-revision's final database of a clean rebuild (run r16 of the run records),
+revision's final database of a clean rebuild (run r17 of the run records),
 passes setup and hold at ss, tt and ff in the functional and the shift mode,
-clock pin slew, port register skew, DRC, LVS, antennas, IR drop, the netlist's
-equivalence with the RTL, the clock-domain crossings and the bench on the
-gate-level netlist. It does not pass:
-
-- the electrical limits: three pins just over the 1.5 ns slew limit at ss
-  (up to 1.504 ns) and one net just over its capacitance limit (82.52 fF
-  against 82.41 fF);
-- the die area: the outline is 5.82 mm2, sized for 30% utilization, against
-  the 4.58 mm2 of 48% that the specification names.
+the slew, capacitance and fanout limits at every corner, clock pin slew, port
+register skew, DRC, LVS, antennas, IR drop, the netlist's equivalence with the
+RTL, the clock-domain crossings and the bench on the gate-level netlist. It
+does not pass the die area: the outline is 5.82 mm2, sized for 30%
+utilization, against the 4.58 mm2 of 48% that the specification names.
 
 Timing through the SRAMs, IR drop and power rest on the kit's typical-only
 SRAM views and on 4 mW for each active SRAM, so those figures are estimates.
 
-The live-view revision has not been laid out yet. Its ECO round, tried on a
-routed database of the base, routed the design again down to the router's
-count of zero, but it has not run on the base's final database, so no GDS,
-sign-off run or hand-off views of the revision exist.
+The live-view revision is laid out (run r19) but not signed off: setup at ss
+misses on the grant path through the new decision logic; see the run records
+for its figures.

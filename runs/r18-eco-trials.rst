@@ -98,6 +98,28 @@ it and writes the final views. Run by hand in that order (``eco.tcl``,
   scheduler's logic, four of the new gates and the grant logic to
   ``sched.open[0]``.
 
+C: B with the repair at placement to a margin of 1.0 ns
+--------------------------------------------------------
+
+B's flow with ``eco_setup_margin`` at 1.0 ns in place of 0.2 ns (a local change
+for the trial, not committed), because A and B lost 1.1 and 1.7 ns between the
+repair at placement and the routed wires.
+
+- The repair at placement went from -1.226 ns to +0.564 ns at ss (49
+  endpoints still under the margin), with 43 gates sized up and 14 buffers.
+- 340 changed nets routed (133 had wires); the router's count reached 0 after
+  fifteen passes, clean in the database; 11 nets over the antenna ratio, 22
+  diodes, none left after the first round. The script counts 227 added cells
+  (191, 14 buffers, 22 diodes) and 15 moved; the routing round took 45.6
+  minutes on 4 threads.
+- The extraction of the routed database read -0.848 ns at ss (TNS -27.5 ns),
+  against B's -1.459 ns.
+- The last repair round sized 24 gates up with 6 pin swaps (setup +0.160 ns
+  on its extraction); 2 cells new, 34 resized, 113 nets routed again, clean,
+  no antenna violation, 22.7 minutes.
+- The final extraction read setup -0.064 ns at ss (TNS -0.345 ns), hold
+  +0.292 ns (ss) and +0.080 ns (ff), and no slew or capacitance miss.
+
 Where it stands
 ---------------
 
@@ -106,5 +128,9 @@ LVS and DRC pass on the revision (A). Setup at ss does not: the new decision
 logic still sits on the grant path (``priority_take`` needs the live
 ``candidate`` and ``priority_ready`` of the registered stream), and the last
 repair round, which sizes but adds no buffers, closes it on its own
-extraction and loses 0.56 ns to its own route. A trial with the repair at
-placement to a margin of 1.0 ns (trial C) is running beside the clean run.
+extraction and loses 0.56 ns to its own route. With the repair at placement
+to a margin of 1.0 ns (C) the routed database starts 0.6 ns better and the
+last round ends 0.064 ns short. What these trials leave for the next step:
+the margin of C, a last round that may buffer the changed nets, or the
+decision registered one stage further from the grant (an RTL change of the
+patch, with its bench runs again).

@@ -179,3 +179,23 @@ that involves a macro is an estimate.
      - 0 in sign-off
      - 903,114 in sign-off (29.45% utilization in the flow)
      - r16-clean-run.rst
+   * - r17
+     - frozen RTL with the reset copy
+     - ``make -k -j3 signoff THREADS=11`` from a clean checkout of ``4630a32``, the base's stages on the inputs of ``84a8183``, through the base's sign-off, own checks and hand-off
+     - +0.159 (sign-off); +0.171 in the flow's extraction; -0.738 routed
+     - 0.000 (sign-off)
+     - +0.072 (ff, sign-off)
+     - 144 segments (37.69% of capacity)
+     - 0 in sign-off
+     - 903,095 in sign-off (29.45% utilization in the flow)
+     - r17-clean-run.rst
+   * - r18
+     - frozen RTL, live-view patch
+     - the live-view ECO on r16's final database: changed nets and the room's nets on a fresh global route (A, to its sign-off), changed nets only with the last repair round (B), B with a wider margin at placement (C); 4 threads
+     - A -0.874, B -0.410, C -0.064 (the flow's extraction; A also in sign-off)
+     - A -28.47, B -10.58, C -0.345
+     - A +0.069 (ff, sign-off)
+     - not measured
+     - A 0 in sign-off
+     - not measured
+     - r18-eco-trials.rst

@@ -7,40 +7,41 @@ chroma every 16 cycles, and hands the filtered samples to frame write-out. It is
 flat block in sky130hd (sky130_fd_sc_hd) at 80 MHz, with eight 512x32 and one 256x32
 SRAM macros, an AXI4-Lite register file on a 40 MHz configuration clock, and full scan.
 
-![run r16, final database](runs/r16-clean-run.png)
+![run r17, final database](runs/r17-clean-run.png)
 
 The design is **not signed off**, and not at the specified 48% utilization.
 Its layout is routed clean on an outline sized for 30% utilization, because no
 arrangement at the specified 48% routed.
-The whole `signoff run` of run r16, one `make signoff` from a clean checkout
-of commit `d6b62c6`, passes 25 groups, among them setup and hold at every
-corner in both modes, DRC, LVS, antennas and the RTL comparison. Its clock
-group failed only because nothing failed any more under the pending clock row
-(clock pin slew 106 ps at tt against 150 ps), and the row is removed. It
-stays open on electrical limits (3 pins at 1.503 to 1.504 ns against the
-1.5 ns slew limit at ss, and one net at 82.52 fF against 82.41 fF) and on the
-die area goal; its mutant group stopped on an error of the command's own
-runner ("Text file busy") and passed when run again alone. The figures below
-come from run r16 unless named otherwise.
+Run r17, one `make signoff` from a clean checkout (commit `4630a32`, with later
+commits pulled in before the first stage that reads their files; the base's
+stages ran on the inputs of `84a8183`), passed 27 groups of the base's
+`signoff run`, among them setup and hold at every corner in both modes, the
+electrical limits at every corner, clock pin slew, DRC, LVS, antennas,
+mutants and the RTL comparison. It failed only on a pending row under which
+nothing failed any more (electrical), and the row is removed; the die area goal
+stays open. Run again on the same database with the row removed (`signoff run
+signoff/dbf.toml --out build/signoff/dbf-rerun`), the command gave **SIGNOFF OPEN**:
+29 groups passed, open only the die area goal. The figures below come from run r17
+unless named otherwise.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock | 80 MHz (12.5 ns), setup at ss_100C_1v60 | met: +0.151 ns in sign-off (+0.164 ns in the flow's extraction); -0.738 ns routed, before the three repair rounds | runs/r16 |
-| hold | at ss, tt and ff | met in both modes: +0.276 ns (ss), +0.115 ns (tt), +0.072 ns (ff) in sign-off | runs/r16 |
+| clock | 80 MHz (12.5 ns), setup at ss_100C_1v60 | met: +0.159 ns in sign-off (+0.171 ns in the flow's extraction); -0.738 ns routed, before the three repair rounds | runs/r17 |
+| hold | at ss, tt and ff | met in both modes: +0.278 ns (ss), +0.116 ns (tt), +0.072 ns (ff) in sign-off | runs/r17 |
 | throughput | one block with its chroma per 16 cycles | 16 cycles (`FIGURE block_cycles`) | bench, test=workload |
 | stream switch | at most 5 idle filter cycles | 1 cycle (`FIGURE switch_idle_cycles`) | bench, test=workload, four, b2b |
-| loop | one segment a cycle, restructured cycle-exactly | the recurrence is spread over four register stages by the segment order, with one segment issued and written back every cycle and no bubble; output trace equal to the frozen RTL's (`4df1a7a`) and to the single-cycle plain form's (`e0efd73`) over 27,715 cycles, 17 ports. This reading of "the loop in one cycle" is for the block owner to accept | `make trace-match`, run r16 |
-| size | about 36,000 cells | 83,754 cells after synthesis, with `SAO_LANES` = 8, the smallest block (6 lanes synthesize larger). The estimate left out most of the slot storage: about 14,000 flops hold the samples of blocks in flight, and delay-driven mapping adds buffers and wide gates (runs/r01). Nothing is padded or cut to meet the estimate | runs/r01, runs/r16 |
-| outline | 48% utilization at 1.6:1 | missed: die sized for 30% at 1.59:1 (5.82 mm2); 26.30% placed (`make check-floorplan`), 29.45% final | runs/r16 |
-| routing | met1 to met5, clean | global routing at 37.69% of the track capacity (144 overflowing edges, kept); the detailed route and every incremental route of the repair rounds clean in the database; sign-off's routing, DRC and LVS pass | runs/r16 |
-| antennas | none | none in sign-off; the repair rounds check and repair antennas after each of their routes | runs/r16 |
-| electrical | the Liberty limits at every corner | open: 3 pins over the slew limit at ss (worst 1.504 ns against 1.5 ns) and one net over its capacitance (82.52 fF against 82.41 fF), in both modes | runs/r16 |
-| clocks | trees from clk and cfg_clk, SRAMs balanced to the registers, clock pin slew 150 ps at tt | met: clock pin slew 106.24 ps at tt, none of 15,070 pins over; port register skew 0.269 ns at ss against 0.5 ns. `make clock-report`: core_clk registers at 4.930 ns mean with 0.693 ns of skew at ss, 2.813 ns and 0.400 ns at tt (r11: 1.228 ns and 0.618 ns); the SRAMs within the registers' spread | runs/r16 |
-| static IR | 3% per rail, SRAMs at 4 mW | 0.324% (5.8 mV worst), fed at the met5 strap ends on the die edges; an estimate, since the SRAMs' power is the 4 mW figure | sign-off, run r16 |
-| power | | 123.8 mW at tt on the workload; an estimate (the SRAMs' typical-only views) | sign-off, run r16 |
-| scan | full scan, eight chains | 15,070 flops on seven clk chains and one cfg_clk chain of 288; `make scan-sim` passes on r16's final database (2,176 shifts, 17,416 checks) and in CI on the placed one | runs/r16, CI |
-| coverage | 90% of lines and branches | 100% and 100% | sign-off, run r16 |
-| mutants | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 (runs r09, r10); in r16 the group passed when run again alone, with the same four survivors | sign-off |
+| loop | one segment a cycle, restructured cycle-exactly | the recurrence is spread over four register stages by the segment order, with one segment issued and written back every cycle and no bubble; output trace equal to the frozen RTL's (`4df1a7a`) and to the single-cycle plain form's (`e0efd73`) over 27,715 cycles, 17 ports. This reading of "the loop in one cycle" is for the block owner to accept | `make trace-match`, run r17 |
+| size | about 36,000 cells | 83,754 cells after synthesis, with `SAO_LANES` = 8, the smallest block (6 lanes synthesize larger). The estimate left out most of the slot storage: about 14,000 flops hold the samples of blocks in flight, and delay-driven mapping adds buffers and wide gates (runs/r01). Nothing is padded or cut to meet the estimate | runs/r01, runs/r17 |
+| outline | 48% utilization at 1.6:1 | missed: die sized for 30% at 1.59:1 (5.82 mm2); 26.30% placed (`make check-floorplan`) | runs/r17 |
+| routing | met1 to met5, clean | global routing at 37.69% of the track capacity (144 overflowing edges, kept); the detailed route and every incremental route of the repair rounds clean in the database; sign-off's routing, DRC and LVS pass | runs/r17 |
+| antennas | none | none in sign-off; the repair rounds check and repair antennas after each of their routes | runs/r17 |
+| electrical | the Liberty limits at every corner | met: no slew, capacitance or fanout miss at ss, tt or ff in either mode (r16: 3 slew pins at up to 1.504 ns and one net at 82.52 fF); the last repair round repairs to a 2% margin | runs/r17 |
+| clocks | trees from clk and cfg_clk, SRAMs balanced to the registers, clock pin slew 150 ps at tt | met: clock pin slew 106.24 ps at tt; port register skew 0.307 ns at ss against 0.5 ns. `make clock-report`: core_clk registers at 4.930 ns mean with 0.693 ns of skew at ss, 2.813 ns and 0.400 ns at tt (r11: 1.228 ns and 0.618 ns); the SRAMs within the registers' spread | runs/r17 |
+| static IR | 3% per rail, SRAMs at 4 mW | 0.324% (5.8 mV worst), fed at the met5 strap ends on the die edges; an estimate, since the SRAMs' power is the 4 mW figure | sign-off, run r17 |
+| power | | 123.8 mW at tt on the workload; an estimate (the SRAMs' typical-only views) | sign-off, run r17 |
+| scan | full scan, eight chains | 15,070 flops on seven clk chains and one cfg_clk chain of 288; `make scan-sim` passes on r17's final database (2,176 shifts, 17,416 checks) and in CI on the placed one | runs/r17, CI |
+| coverage | 90% of lines and branches | 100% and 100% | sign-off, run r17 |
+| mutants | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 in r17's sign-off (90% and 95%), with the same four survivors as before | sign-off, run r17 |
 
 Timing that involves the SRAMs rests on the kit's typical-only view, derated by
 10%, so those slacks are estimates.
@@ -114,16 +115,20 @@ with eight chains checked by our own shift simulation on the final database,
 the four-state simulation, the clock tree stage with subtree and clock
 balancing, the constraints of both modes, and a flow that rebuilds the block
 from a clean checkout to a clean routed and repaired database and its GDS
-(run r16: `make -k -j3 signoff THREADS=11`, build/ linked to an empty folder,
-4.5 hours from synthesis to the end of the base's sign-off). Run r16's sign-off
-closed setup and hold at every corner, DRC, LVS, antennas and clock pin slew;
-`make trace-match` compares with both the frozen RTL and the single-cycle plain
-form, and both are equal. The repair stage repairs the routed database in
+(run r17: `make -k -j3 signoff THREADS=11`, build/ linked to an empty folder,
+4 hours 35 minutes from synthesis to the end of the base's sign-off, with the
+ECO trials of runs/r18 beside it). Run r17's sign-off closed setup and hold at
+every corner, the electrical limits at every corner (the last repair round
+repairs slew and capacitance to a 2% margin), DRC, LVS, antennas and clock pin
+slew; `make trace-match` compares with both the frozen RTL and the
+single-cycle plain form. The repair stage repairs the routed database in
 three incremental rounds and routes again only the touched nets, checked in
-the database after each route (runs/r11, r16). The hand-off views of the base
-(`make handoff`) were built from r16's final database: GDS, netlist, abstract
-LEF, the SDC of both modes, and SPEF and Liberty at ss, tt and ff, one session
-a corner, with the pin order equal to `doc/pin_order.csv`.
+the database after each route (runs/r11, r16, r17); its first round now moves
+the met5 guides of a net that shorts against a strap at the first route
+again, and took 51 minutes in r17 against 73 in r16. The hand-off views of
+the base (`make handoff`) are built from the final database: GDS, netlist,
+abstract LEF, the SDC of both modes, and SPEF and Liberty at ss, tt and ff,
+one session a corner, with the pin order equal to `doc/pin_order.csv`.
 
 Open, with figures in `signoff/pending` and the run records:
 
@@ -133,38 +138,31 @@ Open, with figures in `signoff/pending` and the run records:
   long edges route, but four banks and three gaps need the width of the outline
   for 30% at 1.6:1, a die of 5.82 mm2 against the die area goal of 4.58 mm2.
   Whether the target stays at this cell count is the block owner's call.
-- Electrical limits: 3 slew misses at ss (worst 1.504 ns against 1.5 ns) and
-  one capacitance miss (82.52 fF against 82.41 fF) in r16's sign-off, against
-  33 and 1 in r11. The flow's own extraction read the worst pin at 1.50 ns
-  and did not list the net, so the last repair round now repairs to a 2%
-  margin of the limits (commit `d076780`). A trial of that round alone on
-  r16's second-round database left no miss in the flow's own extraction
-  (runs/r16); sign-off has not run on it, and the clean run with the change
-  needs the repair stage again.
-- In r16's first repair round one rerouted net (`net22179`) came back with the
-  same met5 shorts against a VSS strap until its met5 guides were moved to
-  met3 on the third route, and again after the first antenna round; the round
-  took 73 minutes. The guides now go down at the first route again (not run
-  yet). The router's own count stays near 1,520 in that round (markers that
-  the database does not have), so each of its routes runs all its passes.
-- r16's mutant group stopped on an error of the sign-off command's own runner
-  ("Text file busy" when it started a bench script), with the hand-off and a
-  trial running beside it; run again alone on the same commit it passed. This
-  is the command's, not the design's, and is not listed as a pending row
-  because the group passes when it runs.
+- The running `make` of r17 kept the ECO recipe that it read when it started;
+  the recipe changed during the run, so the live-view revision was built by a
+  second `make` in the same clone (runs/r17, r19). A single `make signoff` of
+  both revisions from a clean checkout has not run yet.
 - The live-view revision: its RTL and bench patches, model and documents are
   in, and its twelve bench runs pass (`make eco-bench`: block_cycles 16,
-  switch_idle_cycles 1 with priority in use). Its routing round did not
-  converge while it routed only the changed nets among the base's wires
-  (runs/r13, r15: 1,478 real markers after six passes at best, all in the ECO
-  room's square) or took the changed nets' guides from the global router's
-  incremental mode, which counts every old wire as still there. The ECO
-  script now routes the whole design again, globally and in detail, from the
-  edited database (commit `805a8f7`); on r14's routed database that route
-  converged in 13 passes (runs/r15). It has not run on r16's final database:
-  r16's ECO stage, of the version before, was stopped by hand as it started.
-  The revision's GDS, sign-off and hand-off views, the comparison of the two
-  pin orders, and release 1.0 are not done.
+  switch_idle_cycles 1 with priority in use). The ECO script now routes only
+  the changed nets again, among the base's wires, on a fresh global route of
+  the whole design (the incremental mode of the global router counted the old
+  wires as still there, and a whole route put 753 nets over the antenna
+  ratio), and the base's last repair round then repairs, fills and writes the
+  revision (runs/r18). On r16's database this routed clean and the revision's
+  sign-off passed the frozen items, equivalence, LVS and DRC, but setup at ss
+  stayed short: -0.874 ns with the repair at placement alone, -0.410 ns with
+  the last repair round after it, -0.064 ns with the repair at placement to a
+  1.0 ns margin as well (trials, flow's extraction). Run r19 built the revision
+  on r17's final database with the committed flow; see runs/r19 for its
+  figures. Release 1.0 is not made.
+- The router's own count stays near 1,507 in the first repair round (markers
+  that the database does not have, after the route stopped once on DRT-1231 at
+  an untouched pin), so each route of that round runs all its passes. Not
+  pursued further.
+- r16's mutant group stopped on an error of the sign-off command's own runner
+  ("Text file busy" when it started a bench script); in r17 the group passed.
+  This is the command's, not the design's, and is not a pending row.
 - `global_route -end_incremental` writes its congestion report to a file in
   the working folder whose name is one control character, not to the name
   that it is given; the file is ignored (`.gitignore`).
