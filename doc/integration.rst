@@ -202,8 +202,8 @@ There are eight chains, each from ``scan_in[i]`` to ``scan_out[i]``. Chains 0
 to 6 hold the ``clk`` flops and are balanced in length, and chain 7 holds the
 ``cfg_clk`` flops. In the live-view revision each new register joins the chain
 of the register nearest it, so that its chains are no longer balanced: on the
-ECO of run r19 chain 2 holds 18 flops more than the shortest, and shift takes
-that many cycles more. ``scan_en`` selects shift and opens every clock gate.
+ECO of run r19 chain 2 holds 2,130 flops against 2,111 to 2,113 in the other
+core chains (18 more than in the base), and shift takes 18 cycles more. ``scan_en`` selects shift and opens every clock gate.
 ``test_mode`` bypasses the reset synchronisers, so the resets come straight
 from their pins, and must stay high through scan test. Shift runs at 20 MHz on
 both clocks. In functional mode both ``scan_en`` and ``test_mode`` must be held
@@ -259,6 +259,8 @@ utilization, against the 4.58 mm2 of 48% that the specification names.
 Timing through the SRAMs, IR drop and power rest on the kit's typical-only
 SRAM views and on 4 mW for each active SRAM, so those figures are estimates.
 
-The live-view revision is laid out (run r19) but not signed off: setup at ss
-misses on the grant path through the new decision logic; see the run records
-for its figures.
+The live-view revision is laid out (run r19) but not signed off: its sign-off
+passes the frozen clock tree, pins, pin order and outline, equivalence with
+the resynthesized patched RTL, the electrical limits, DRC and LVS, but setup
+at ss misses by 0.562 ns on the grant path through the new decision logic.
+Its hand-off views are built, and its pin order equals the base's.

@@ -199,3 +199,13 @@ that involves a macro is an estimate.
      - A 0 in sign-off
      - not measured
      - r18-eco-trials.rst
+   * - r19
+     - frozen RTL, live-view patch
+     - ``make -k eco-signoff BASE_READY=1 THREADS=11`` at ``f328c4a`` on r17's final database: ECO, last repair round, sign-off; scan-sim and hand-off views by hand
+     - -0.562 (sign-off); -0.561 in the flow's extraction; -3.023 routed
+     - -15.05 (sign-off)
+     - +0.072 (ff, sign-off)
+     - fresh global route, not measured
+     - 0 in sign-off
+     - 905,261 in sign-off
+     - r19-eco-on-r17.rst

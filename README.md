@@ -149,13 +149,16 @@ Open, with figures in `signoff/pending` and the run records:
   the whole design (the incremental mode of the global router counted the old
   wires as still there, and a whole route put 753 nets over the antenna
   ratio), and the base's last repair round then repairs, fills and writes the
-  revision (runs/r18). On r16's database this routed clean and the revision's
-  sign-off passed the frozen items, equivalence, LVS and DRC, but setup at ss
-  stayed short: -0.874 ns with the repair at placement alone, -0.410 ns with
-  the last repair round after it, -0.064 ns with the repair at placement to a
-  1.0 ns margin as well (trials, flow's extraction). Run r19 built the revision
-  on r17's final database with the committed flow; see runs/r19 for its
-  figures. Release 1.0 is not made.
+  revision (runs/r18). Run r19 built it on r17's final database: the changed
+  nets routed clean, and its sign-off passed the frozen items (clock tree,
+  pins, pin order, outline), equivalence with the resynthesized patched RTL,
+  the electrical limits, antennas, LVS and DRC, with 203 cells added (at most
+  250) and 49 moved (at most 360); `make scan-sim` passes on it, and its
+  pin order file equals the base's. Setup at ss misses by 0.562 ns (39
+  endpoints) on the grant path through the new decision logic, listed in
+  `signoff/pending`: the last repair round sizes but does not buffer, and a
+  trial with the repair at placement to a 1.0 ns margin ended at -0.064 ns
+  (r18). The revision is not signed off, and release 1.0 is not made.
 - The router's own count stays near 1,507 in the first repair round (markers
   that the database does not have, after the route stopped once on DRT-1231 at
   an untouched pin), so each route of that round runs all its passes. Not
