@@ -165,3 +165,21 @@ Own checks of the same run
 
 ``make`` ended with an error for the base's sign-off verdict (the stale row)
 and for the ECO stage that stopped at once.
+
+Excerpts
+--------
+
+The command's verdict lines, from the ``make`` log and the run again::
+
+    fail pending/*: nothing fails under the pending row dbf:electrical: remove the row
+    fail die_area_um2: 5.8168e+06 (at most 4.58e+06) [open: ...]
+    SIGNOFF FAIL dbf (not signed off): 27 passed; failed: electrical; open: goals; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN dbf (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, levels, faults
+
+The first repair round (``repair1.log``)::
+
+    incremental: incremental, 4 violations in the database
+    incremental: incremental, met5 guides of net22179 moved to met3
+    incremental: incremental_again0 attempt 0, violations by pass: 1717 1816 1792 1589 1571 1507 1507 1507 1507 1507 1507
+    incremental: incremental, 0 violations in the database
+    repair: round 1, new 4 resized 56 moved 3 rerouted 145 minutes 51.35 fill 0 violations_left 0

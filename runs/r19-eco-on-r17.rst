@@ -1,6 +1,11 @@
 r19: the live-view ECO on r17's final database
 ==============================================
 
+.. image:: r19-eco-on-r17.png
+   :alt: r19, the revision's final database
+
+The picture is of the revision's final database (``make picture``).
+
 ``make -k eco-signoff BASE_READY=1 THREADS=11`` in r17's clone at ``f328c4a``,
 started as soon as the base's final database was written (r17's own ``make``
 held the ECO recipe of ``4630a32`` and stopped its ECO stage at once; see
@@ -95,3 +100,20 @@ open: goals (the die area, which the revision keeps).
 - ECO figures: ``cells_added`` 203 (at most 250), ``cells_moved`` 49 (at most
   360), ``cells_resized`` 80, ``nets_rerouted`` 959; power 123.8 mW (an
   estimate).
+
+Excerpts
+--------
+
+The ECO script and the last repair round (the ``make`` log, ``repair3.log``)::
+
+    eco: 317 changed nets to route, 118 of them had wires, and 0 more on 0 markers of the check
+    incremental: eco_route attempt 0, violations by pass: 2460 1294 1197 929 707 479 261 226 212 205 73 24 18 18 0
+    incremental: eco_route, 0 violations in the database
+    eco_routed setup wns (slow)              -3.023 ns
+    repair: round 3, new 6 resized 85 moved 0 rerouted 225 minutes 22.1 fill 0 violations_left 0
+    final setup wns (slow)                   -0.561 ns
+
+The command's verdict::
+
+    fail setup/func/ss_100C_1v60: -0.56206 ns (at least 0), sched.event_second[15]$_DFF_PN0_/Q to next_row[23]$_DFF_PN0_/D; 39 of 30612 endpoints miss, by 15.05 ns in all
+    SIGNOFF FAIL dbf_eco (not signed off): 28 passed; failed: slack; open: goals; not applicable: rebuilt, levels, faults, record

@@ -149,7 +149,8 @@ Open, with figures in `signoff/pending` and the run records:
   the whole design (the incremental mode of the global router counted the old
   wires as still there, and a whole route put 753 nets over the antenna
   ratio), and the base's last repair round then repairs, fills and writes the
-  revision (runs/r18). Run r19 built it on r17's final database: the changed
+  revision (runs/r18). Run r19 (`make eco-signoff` at commit `f328c4a`) built
+  it on r17's final database: the changed
   nets routed clean, and its sign-off passed the frozen items (clock tree,
   pins, pin order, outline), equivalence with the resynthesized patched RTL,
   the electrical limits, antennas, LVS and DRC, with 203 cells added (at most
@@ -182,4 +183,6 @@ Open, with figures in `signoff/pending` and the run records:
   series before), over the 20-minute aim; global placement alone takes 19 to
   25 minutes. Clean clones of `32bccc0`, `3d2b660` and `c2f0731` passed in 29, 26
   and 28 minutes, the first beside two layout runs, and `6e99579` in 35 minutes
-  with an empty HOME beside two layout trials of 6 and 8 threads.
+  with an empty HOME beside two layout trials of 6 and 8 threads. A clean
+  clone of `b70f9ec` passed in 29.5 minutes with an empty HOME, the machine
+  otherwise idle but for a picture of the revision.
