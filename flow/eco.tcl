@@ -597,9 +597,13 @@ while {[llength $released]} {
 
 # recycled gates
 # A new gate takes over the nearest freed gate with the same pins within recycle_reach of
-# where it is wanted. The freed gate changes its cell and keeps its name and place, so it
-# counts as resized, not added, and sits among the logic that it serves.
-set recycle_reach 100.0
+# its place in the room. The freed gate changes its cell and keeps its name and place, so
+# it counts as resized, not added. The reach is a few rows: a recycled gate outside the
+# room puts two crossings between the room and the base's logic on every path through it.
+# At a reach of 100 um (run r19) two gates 70 um west of the room sat on the worst path,
+# and their nets were routed over 292 um and 556 um for pins 82 um and 117 um apart
+# (0.069 pF and 0.133 pF at ss), about 2 ns of the -3.0 ns that the routed database read.
+set recycle_reach 20.0
 set recycled {}
 set recycle_distances {}
 foreach record $records {
@@ -713,16 +717,114 @@ set held_nets [lmap net [$block getNets] {
 foreach object [concat $held_insts $held_nets] { $object setDoNotTouch 1 }
 puts "eco: repair may change [dict size $free_insts] cells and [dict size $free_nets] nets"
 
-# The margin stands for the routed wires, which run longer than the placement estimate.
+# The held nets keep the wires of the base, so they are timed on its extracted parasitics
+# (the final SPEF beside BASE_ODB), and only the changed nets on the placement estimate:
+# on r19's routed database the estimate of every net read the worst path at +0.179 ns at
+# ss against -3.023 ns on its extraction. A net's parasitics are taken from the base only
+# if its pins are those of the base; the resizer estimates every net that it changes.
+proc read_base_parasitics {free_nets} {
+    global build_dir
+    set changed [dict create]
+    foreach net [dict keys $free_nets] { dict set changed [string map {\\ ""} [$net getName]] 1 }
+    set kept 0
+    foreach corner {slow fast} {
+        set source [file rootname $::env(BASE_ODB)]_$corner.spef
+        if {![file exists $source]} { error "eco: the base's parasitics $source are missing" }
+        set in [open $source]
+        set out [open $build_dir/eco_base_$corner.spef w]
+        set names [dict create]
+        set skip 0
+        set section header
+        set kept 0
+        set dropped 0
+        while {[gets $in line] >= 0} {
+            if {$section eq "header" && [string match {\*NAME_MAP*} $line]} {
+                set section names
+            } elseif {$section eq "names" && [string match {\*PORTS*} $line]} {
+                set section body
+            } elseif {$section eq "names" && [regexp {^\*(\d+) (\S+)$} $line - index name]} {
+                if {[dict exists $changed [string map {\\ ""} $name]]} { dict set names *$index 1 }
+            } elseif {$section eq "body" && [string match {\*D_NET *} $line]} {
+                set skip [dict exists $names [lindex $line 1]]
+                if {$skip} { incr dropped } else { incr kept }
+            }
+            if {!$skip} { puts $out $line }
+            if {$skip && $line eq "*END"} { set skip 0 }
+        }
+        close $in
+        close $out
+        if {$section ne "body" || !$kept} { error "eco: no net's parasitics were read from $source" }
+        read_spef -corner $corner $build_dir/eco_base_$corner.spef
+        puts "eco: $kept nets timed on the base's $corner parasitics, $dropped changed nets estimated"
+    }
+    return $kept
+}
+
+# The margin stands for the routed wires of the changed nets, which run longer than the
+# placement estimate: on r16's database a repair to a margin of 1.0 ns read +0.564 ns at
+# placement and -0.848 ns routed (runs/r18, trial C), and ended at -0.064 ns after the
+# last repair round, against -0.410 ns from a margin of 0.2 ns (trial B).
 # Pin swaps, gate clones and buffer removal rewire the pins of their neighbours, which
 # may sit on held nets: on the present floorplan a pin swap stopped the round with
 # ODB-0372 on a held net (runs/r13), so repair here sizes gates and inserts buffers only.
-set eco_setup_margin 0.2
+set eco_setup_margin 1.0
 estimate_parasitics -placement
+read_base_parasitics $free_nets
+puts [format "eco: before repair, setup wns %.3f ns at ss, hold %.3f ns at ff" [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin $repair_hold_margin
 foreach object [concat $held_insts $held_nets] { $object setDoNotTouch 0 }
+
+# Delay cells of the base on the revision's setup paths
+# The base's hold repair put delay cells on paths that the change lengthens. One of them,
+# 1.15 ns at ss, led the worst setup path of runs r19 and r21 (sched.event_second[15] to
+# next_row), and the hold slack through it at ff was 0.84 ns on r21's final database. A
+# base delay cell on a path through a new cell that misses setup at ss within the margin
+# becomes a buffer if the hold slack through it then stays at or above the last repair
+# round's hold margin at both corners, and keeps its cell otherwise. Its nets count as
+# changed, so the routing round routes them again.
+proc relieve_delay_cells {margin hold_margin} {
+    global before
+    set buffer [[ord::get_db] findMaster sky130_fd_sc_hd__buf_1]
+    set candidates [dict create]
+    foreach end [find_timing_paths -path_delay max -corner slow -group_path_count 500 -endpoint_path_count 1 \
+            -slack_max $margin] {
+        set through_new 0
+        set delay_cells {}
+        foreach pin [[$end path] pins] {
+            set inst [sta::sta_to_db_inst [$pin instance]]
+            if {$inst eq "NULL"} continue
+            set name [$inst getName]
+            if {![dict exists $before $name]} {
+                set through_new 1
+            } elseif {[string match sky130_fd_sc_hd__dlygate* [[$inst getMaster] getName]]} {
+                lappend delay_cells $inst
+            }
+        }
+        if {$through_new} { foreach inst $delay_cells { dict set candidates $inst 1 } }
+    }
+    set swapped 0
+    foreach inst [dict keys $candidates] {
+        set master [$inst getMaster]
+        set output [sta::find_pin "[$inst getName]/X"]
+        $inst swapMaster $buffer
+        set worst {}
+        foreach corner {slow fast} {
+            set ends [find_timing_paths -path_delay min -corner $corner -through $output]
+            if {[llength $ends]} { lappend worst [sta::time_sta_ui [[lindex $ends 0] slack]] }
+        }
+        set kept [expr {[llength $worst] && [tcl::mathfunc::min {*}$worst] < $hold_margin}]
+        puts [format "eco: delay cell %s on a changed setup path, hold slack %s ns as a buffer, %s" \
+            [$inst getName] [join [lmap slack $worst {format %.3f $slack}] /] \
+            [expr {$kept ? "kept" : "made a buffer"}]]
+        if {$kept} { $inst swapMaster $master } else { incr swapped }
+    }
+    return $swapped
+}
+set relieved [relieve_delay_cells $eco_setup_margin $last_hold_margin]
+puts [format "eco: %d delay cells made buffers, setup wns %.3f ns at ss, hold %.3f ns at ff" $relieved \
+    [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
 legalize
 set minutes(repair) [minutes_since $start]
 if {$room ne ""} {
