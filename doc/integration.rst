@@ -202,7 +202,7 @@ There are eight chains, each from ``scan_in[i]`` to ``scan_out[i]``. Chains 0
 to 6 hold the ``clk`` flops and are balanced in length, and chain 7 holds the
 ``cfg_clk`` flops. In the live-view revision each new register joins the chain
 of the register nearest it, so that its chains are no longer balanced: on the
-ECO of run r19 chain 2 holds 2,130 flops against 2,111 to 2,113 in the other
+ECO of run r20 chain 2 holds 2,130 flops against 2,111 to 2,113 in the other
 core chains (18 more than in the base), and shift takes 18 cycles more. ``scan_en`` selects shift and opens every clock gate.
 ``test_mode`` bypasses the reset synchronisers, so the resets come straight
 from their pins, and must stay high through scan test. Shift runs at 20 MHz on
@@ -248,19 +248,22 @@ What is and is not signed off
 -----------------------------
 
 The block is not signed off. The machine's sign-off command, run on the base
-revision's final database of a clean rebuild (run r17 of the run records),
-passes setup and hold at ss, tt and ff in the functional and the shift mode,
-the slew, capacitance and fanout limits at every corner, clock pin slew, port
-register skew, DRC, LVS, antennas, IR drop, the netlist's equivalence with the
-RTL, the clock-domain crossings and the bench on the gate-level netlist. It
-does not pass the die area: the outline is 5.82 mm2, sized for 30%
-utilization, against the 4.58 mm2 of 48% that the specification names.
+revision's final database of the release run (run r20 of the run records, one
+``make signoff`` from a clean checkout), passes setup and hold at ss, tt and
+ff in the functional and the shift mode, the slew, capacitance and fanout
+limits at every corner, clock pin slew, port register skew, DRC, LVS,
+antennas, IR drop, the netlist's equivalence with the RTL, the clock-domain
+crossings and the bench on the gate-level netlist. It does not pass the die
+area: the outline is 5.82 mm2, sized for 30% utilization, against the
+4.58 mm2 of 48% that the specification names.
 
 Timing through the SRAMs, IR drop and power rest on the kit's typical-only
 SRAM views and on 4 mW for each active SRAM, so those figures are estimates.
 
-The live-view revision is laid out (run r19) but not signed off: its sign-off
-passes the frozen clock tree, pins, pin order and outline, equivalence with
-the resynthesized patched RTL, the electrical limits, DRC and LVS, but setup
-at ss misses by 0.562 ns on the grant path through the new decision logic.
-Its hand-off views are built, and its pin order equals the base's.
+The live-view revision comes from the same run, as a functional ECO on the
+base's final database. Its sign-off passes the same groups (setup at ss with
++0.062 ns, the smallest margin of the two revisions), and the frozen clock
+tree, pins, pin order and outline, with 209 cells added and 23 moved, and
+equivalence with the resynthesized patched RTL. It keeps the base's outline,
+so its die area goal is open too. Its hand-off views are built by the same
+``make``, and its pin order equals the base's.

@@ -209,3 +209,23 @@ that involves a macro is an estimate.
      - 0 in sign-off
      - 905,261 in sign-off
      - r19-eco-on-r17.rst
+   * - r20
+     - frozen RTL; live-view patch
+     - the release run: ``make -k -j3 signoff THREADS=11`` from a clean checkout of ``b42b632``, with ``4ac8753`` (the ECO script) and ``8c2cb06`` (a pending row) pulled in before the stages that read them: both revisions, both sign-offs, own checks, both hand-offs; ``--release`` on each configuration
+     - base +0.159 (sign-off), revision +0.062 (sign-off); -0.520 routed
+     - base 0.000, revision 0.000
+     - base +0.072 (ff, sign-off), revision +0.072 (ff, sign-off)
+     - 144 segments (37.69% of capacity); the revision on a fresh global route, not measured
+     - 0 in sign-off, both
+     - base 903,095 in sign-off
+     - r20-release-run.rst
+   * - r21
+     - frozen RTL, live-view patch
+     - the live-view ECO on r17's final database with the script of ``4ac8753`` without (E) and with (F) its delay-cell step; 4 threads
+     - E -0.081, F +0.062 (the flow's extraction)
+     - E -0.244, F 0.000
+     - E +0.080, F +0.080 (ff, the flow's extraction)
+     - not measured
+     - not measured
+     - not measured
+     - r21-eco-trials.rst

@@ -16,16 +16,16 @@ dbf,timed_endpoints,63846
 dbf,wire_length_um,6.58185e+06
 dbf_eco,bench_block_cycles,16
 dbf_eco,bench_switch_idle_cycles,1
-dbf_eco,cell_area_um2,905261
+dbf_eco,cell_area_um2,904923
 dbf_eco,core_area_um2,5.7123e+06
 dbf_eco,die_area_um2,5.81675e+06
 dbf_eco,excepted_endpoints,2630
 dbf_eco,exceptions,8
-dbf_eco,hold_slack_ns,0.072147
+dbf_eco,hold_slack_ns,0.072144
 dbf_eco,max_delays_ns,12.5
 dbf_eco,period_ns,12.5
-dbf_eco,power_mw,123.777
-dbf_eco,setup_slack_ns,-0.562064
+dbf_eco,power_mw,123.76
+dbf_eco,setup_slack_ns,0.061764
 dbf_eco,synth_cells,83632
 dbf_eco,timed_endpoints,63984
-dbf_eco,wire_length_um,6.60255e+06
+dbf_eco,wire_length_um,6.59665e+06

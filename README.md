@@ -7,44 +7,81 @@ chroma every 16 cycles, and hands the filtered samples to frame write-out. It is
 flat block in sky130hd (sky130_fd_sc_hd) at 80 MHz, with eight 512x32 and one 256x32
 SRAM macros, an AXI4-Lite register file on a 40 MHz configuration clock, and full scan.
 
-![run r17, final database](runs/r17-clean-run.png)
+![run r20, the base's final database](runs/r20-release-run.png)
 
 The design is **not signed off**, and not at the specified 48% utilization.
 Its layout is routed clean on an outline sized for 30% utilization, because no
 arrangement at the specified 48% routed.
-Run r17, one `make signoff` from a clean checkout (commit `4630a32`, with later
-commits pulled in before the first stage that reads their files; the base's
-stages ran on the inputs of `84a8183`), passed 27 groups of the base's
-`signoff run`, among them setup and hold at every corner in both modes, the
-electrical limits at every corner, clock pin slew, DRC, LVS, antennas,
-mutants and the RTL comparison. It failed only on a pending row under which
-nothing failed any more (electrical), and the row is removed; the die area goal
-stays open. Run again on the same database with the row removed (`signoff run
-signoff/dbf.toml --out build/signoff/dbf-rerun`), the command gave **SIGNOFF OPEN**:
-29 groups passed, open only the die area goal. The figures below come from run r17
-unless named otherwise.
 
-| target | specification | measured | source |
-|---|---|---|---|
-| clock | 80 MHz (12.5 ns), setup at ss_100C_1v60 | met: +0.159 ns in sign-off (+0.171 ns in the flow's extraction); -0.738 ns routed, before the three repair rounds | runs/r17 |
-| hold | at ss, tt and ff | met in both modes: +0.278 ns (ss), +0.116 ns (tt), +0.072 ns (ff) in sign-off | runs/r17 |
-| throughput | one block with its chroma per 16 cycles | 16 cycles (`FIGURE block_cycles`) | bench, test=workload |
-| stream switch | at most 5 idle filter cycles | 1 cycle (`FIGURE switch_idle_cycles`) | bench, test=workload, four, b2b |
-| loop | one segment a cycle, restructured cycle-exactly | the recurrence is spread over four register stages by the segment order, with one segment issued and written back every cycle and no bubble; output trace equal to the frozen RTL's (`4df1a7a`) and to the single-cycle plain form's (`e0efd73`) over 27,715 cycles, 17 ports. This reading of "the loop in one cycle" is for the block owner to accept | `make trace-match`, run r17 |
-| size | about 36,000 cells | 83,754 cells after synthesis, with `SAO_LANES` = 8, the smallest block (6 lanes synthesize larger). The estimate left out most of the slot storage: about 14,000 flops hold the samples of blocks in flight, and delay-driven mapping adds buffers and wide gates (runs/r01). Nothing is padded or cut to meet the estimate | runs/r01, runs/r17 |
-| outline | 48% utilization at 1.6:1 | missed: die sized for 30% at 1.59:1 (5.82 mm2); 26.30% placed (`make check-floorplan`) | runs/r17 |
-| routing | met1 to met5, clean | global routing at 37.69% of the track capacity (144 overflowing edges, kept); the detailed route and every incremental route of the repair rounds clean in the database; sign-off's routing, DRC and LVS pass | runs/r17 |
-| antennas | none | none in sign-off; the repair rounds check and repair antennas after each of their routes | runs/r17 |
-| electrical | the Liberty limits at every corner | met: no slew, capacitance or fanout miss at ss, tt or ff in either mode (r16: 3 slew pins at up to 1.504 ns and one net at 82.52 fF); the last repair round repairs to a 2% margin | runs/r17 |
-| clocks | trees from clk and cfg_clk, SRAMs balanced to the registers, clock pin slew 150 ps at tt | met: clock pin slew 106.24 ps at tt; port register skew 0.307 ns at ss against 0.5 ns. `make clock-report`: core_clk registers at 4.930 ns mean with 0.693 ns of skew at ss, 2.813 ns and 0.400 ns at tt (r11: 1.228 ns and 0.618 ns); the SRAMs within the registers' spread | runs/r17 |
-| static IR | 3% per rail, SRAMs at 4 mW | 0.324% (5.8 mV worst), fed at the met5 strap ends on the die edges; an estimate, since the SRAMs' power is the 4 mW figure | sign-off, run r17 |
-| power | | 123.8 mW at tt on the workload; an estimate (the SRAMs' typical-only views) | sign-off, run r17 |
-| scan | full scan, eight chains | 15,070 flops on seven clk chains and one cfg_clk chain of 288; `make scan-sim` passes on r17's final database (2,176 shifts, 17,416 checks) and in CI on the placed one | runs/r17, CI |
-| coverage | 90% of lines and branches | 100% and 100% | sign-off, run r17 |
-| mutants | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 in r17's sign-off (90% and 95%), with the same four survivors as before | sign-off, run r17 |
+Run r20 is the release run: one `make -k -j3 signoff THREADS=11` from a clean
+clone of `b42b632`, with `build/` linked to an empty folder. Commit `4ac8753`,
+which changes only the ECO script (`flow/eco.tcl`), was pulled into the clone
+during the base's repair stage, before the ECO stage that reads it, and
+commit `8c2cb06`, which removes the revision's setup row from `signoff/pending`, was pulled in once the revision's final report read setup at ss at +0.062 ns, before its sign-off (runs/r20). No stage of the base reads a file that these commits change (the
+base's sign-off had ended before `8c2cb06`, whose row concerns the revision only), and the
+base's stages came out equal to run r17's, figure for figure. The one `make` built both
+revisions to GDS, ran the sign-off command on both configurations, our own
+checks, and the hand-off views of both.
+
+- The base: **SIGNOFF OPEN**, 28 groups passed, open only the die area goal
+  (`signoff run signoff/dbf.toml --record`).
+- The live-view revision, built as a functional ECO on the base's final
+  database: **SIGNOFF OPEN**, 29 groups passed, open only the die area goal, which the revision keeps as a frozen item (`signoff run signoff/dbf_eco.toml -D base=build/dbf -D build=build/eco/dbf --record`).
+- `signoff run --release` on each configuration: **SIGNOFF FAIL** for both, on the goals alone (the base: 29 groups passed; the revision: 30). The release bars leave nothing open, and the die area goal is open in both.
+
+The figures below come from run r20 unless named otherwise.
+
+| target | specification | base revision | live-view revision | source |
+|---|---|---|---|---|
+| clock | 80 MHz (12.5 ns), setup at ss_100C_1v60 | met: +0.159 ns in sign-off (+0.171 ns in the flow's extraction); -0.738 ns routed, before the three repair rounds | met: +0.062 ns in sign-off (the flow's extraction +0.062 ns); -0.520 ns routed, before the last repair round | sign-off, runs/r20 |
+| hold | at ss, tt and ff | met in both modes: +0.278 ns (ss), +0.116 ns (tt), +0.072 ns (ff) in sign-off | met in both modes: +0.278 ns (ss), +0.116 ns (tt), +0.072 ns (ff) in sign-off | sign-off, runs/r20 |
+| throughput | one block with its chroma per 16 cycles | 16 cycles (`FIGURE block_cycles`) | 16 cycles, with priority in use | bench, test=workload |
+| stream switch | at most 5 idle filter cycles | 1 cycle (`FIGURE switch_idle_cycles`) | 1 cycle, with priority in use | bench, test=workload, four, b2b |
+| loop | one segment a cycle, restructured cycle-exactly | the recurrence is spread over four register stages by the segment order, with one segment issued and written back every cycle and no bubble; output trace equal to the frozen RTL's (`4df1a7a`) and to the single-cycle plain form's (`e0efd73`) over 27,715 cycles, 17 ports. This reading of "the loop in one cycle" is for the block owner to accept | the same loop (the patch changes only the scheduler and the register bit) | `make trace-match`, run r20 |
+| size | about 36,000 cells | 83,754 cells after synthesis, with `SAO_LANES` = 8, the smallest block (6 lanes synthesize larger). The estimate left out most of the slot storage: about 14,000 flops hold the samples of blocks in flight, and delay-driven mapping adds buffers and wide gates (runs/r01). Nothing is padded or cut to meet the estimate | 83,632 cells after synthesis of the patched RTL; 23 registers more (15,093) | runs/r01, runs/r20 |
+| ECO: cells added | at most 250 | | met: 209 in sign-off (196 of the edit list, the rest buffers of the repairs) | sign-off of the revision, runs/r20 |
+| ECO: cells moved | at most 1% of the base's instances (360) | | met: 23 in sign-off; 35 resized, 5 removed, 648 nets routed again | sign-off of the revision, runs/r20 |
+| ECO: frozen items | the base's clock tree, pins, pin order and outline | | met: clock tree, pins, pin order and outline 0 changes (the clock tree's 23 new register pins allowed); `pin_order.csv` equal to the base's | sign-off of the revision, `make eco-handoff`, runs/r20 |
+| outline | 48% utilization at 1.6:1 | missed: die sized for 30% at 1.59:1 (5.82 mm2); 26.30% placed (`make check-floorplan`) | the base's outline, a frozen item | runs/r20 |
+| routing | met1 to met5, clean | global routing at 37.69% of the track capacity (144 overflowing edges, kept); the detailed route and every incremental route of the repair rounds clean in the database; sign-off's routing, DRC and LVS pass | the changed nets routed again on a fresh global route of the whole design, clean in the database; sign-off's routing, DRC (0) and LVS pass | runs/r20 |
+| antennas | none | none in sign-off; the repair rounds check and repair antennas after each of their routes | none in sign-off | runs/r20 |
+| electrical | the Liberty limits at every corner | met: no slew, capacitance or fanout miss at ss, tt or ff in either mode; the last repair round repairs to a 2% margin | met at every corner in both modes | sign-off, runs/r20 |
+| clocks | trees from clk and cfg_clk, SRAMs balanced to the registers, clock pin slew 150 ps at tt | met: clock pin slew 106.24 ps at tt; port register skew 0.307 ns at ss against 0.5 ns. `make clock-report`: core_clk registers at 4.930 ns mean with 0.693 ns of skew at ss, 2.813 ns and 0.400 ns at tt; the SRAMs within the registers' spread | met: clock pin slew 119.38 ps at tt; port register skew 0.307 ns at ss | sign-off, runs/r20 |
+| static IR | 3% per rail, SRAMs at 4 mW | 0.324% (5.8 mV worst), fed at the met5 strap ends on the die edges; an estimate, since the SRAMs' power is the 4 mW figure | 0.324% (5.8 mV); an estimate | sign-off, run r20 |
+| power | | 123.8 mW at tt on the workload; an estimate (the SRAMs' typical-only views) | 123.8 mW at tt on the revision's workload; an estimate | sign-off, run r20 |
+| scan | full scan, eight chains | 15,070 flops on seven clk chains and one cfg_clk chain of 288; `make scan-sim` passes on the final database | 15,093 flops: chains of 2,111 to 2,130 flops on clk and 292 on cfg_clk (new flops join their nearest chain); `make scan-sim` passes on the final database | runs/r20 |
+| coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | sign-off, run r20 |
+| mutants | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 (90% and 95%), with the same four survivors as before | 26 of 30 and 18 of 20 (86.7% and 90%); survivors listed under Open | sign-off, run r20 |
 
 Timing that involves the SRAMs rests on the kit's typical-only view, derated by
 10%, so those slacks are estimates.
+
+## Release 1.0
+
+Release 1.0 is commit `8c2cb06`, the commit on which the release run r20 ended
+(one `make -k -j3 signoff THREADS=11` from a clean clone of `b42b632`, with
+`4ac8753` and `8c2cb06` pulled in before the stages that read them; the later
+commits add only the run records, figures and documents). It holds both
+revisions: the base (round robin) and the live-view revision, built by the
+`make` as a functional ECO on the base's final database at 80 MHz, with the
+edge loop in its trace-matched form.
+
+- Closed in r20: setup and hold at ss, tt and ff in both modes, the electrical
+  limits, clock pin slew and port skew, DRC, LVS, antennas, equivalence, the
+  bench with the switch bound (1 idle cycle against 5) in both revisions;
+  the ECO's 209 added cells (at most 250), 23 moved (at most 360) and the
+  unchanged clock tree, pins, pin order and outline; our own scan shift
+  simulation on both final databases, the four-state run, the trace match
+  against both references, and the hand-off views of both revisions built by
+  `make`, with equal pin orders.
+- `signoff run signoff/dbf.toml`: SIGNOFF OPEN (28 passed, open: goals);
+  `signoff run signoff/dbf_eco.toml`: SIGNOFF OPEN (29 passed, open: goals).
+- `signoff run --release` on each (`--out build/signoff/dbf-release` and
+  `dbf_eco-release`): SIGNOFF FAIL on the goals alone, because the die area
+  (5.82 mm2 against 4.58 mm2) is open in both; every other group passed.
+- Stays listed in `signoff/pending`: the die area of both revisions and the
+  floorplan's utilization (26.3% against 48%), for the reasons given there.
+  The block is therefore not signed off.
 
 ## What is needed
 
@@ -113,22 +150,33 @@ runs pass, coverage and mutants above their bars), the edge loop in four stages
 proved by the trace match and reviewed (row G of the design review), full scan
 with eight chains checked by our own shift simulation on the final database,
 the four-state simulation, the clock tree stage with subtree and clock
-balancing, the constraints of both modes, and a flow that rebuilds the block
-from a clean checkout to a clean routed and repaired database and its GDS
-(run r17: `make -k -j3 signoff THREADS=11`, build/ linked to an empty folder,
-4 hours 35 minutes from synthesis to the end of the base's sign-off, with the
-ECO trials of runs/r18 beside it). Run r17's sign-off closed setup and hold at
-every corner, the electrical limits at every corner (the last repair round
-repairs slew and capacitance to a 2% margin), DRC, LVS, antennas and clock pin
-slew; `make trace-match` compares with both the frozen RTL and the
-single-cycle plain form. The repair stage repairs the routed database in
-three incremental rounds and routes again only the touched nets, checked in
-the database after each route (runs/r11, r16, r17); its first round now moves
-the met5 guides of a net that shorts against a strap at the first route
-again, and took 51 minutes in r17 against 73 in r16. The hand-off views of
-the base (`make handoff`) are built from the final database: GDS, netlist,
-abstract LEF, the SDC of both modes, and SPEF and Liberty at ss, tt and ff,
-one session a corner, with the pin order equal to `doc/pin_order.csv`.
+balancing, the constraints of both modes, and a flow that rebuilds both
+revisions from a clean checkout to their GDS, sign-off and hand-off views
+(run r20: `make -k -j3 signoff THREADS=11`, build/ linked to an empty folder;
+3 hours 46 minutes from the start to the base's GDS, whose sign-off, own
+checks and hand-off then ran beside the ECO). The base's sign-off closes setup
+and hold at every corner in both modes, the electrical limits at every corner,
+DRC, LVS, antennas and clock pin slew; `make trace-match` compares with both
+the frozen RTL and the single-cycle plain form. The repair stage repairs the
+routed database in three incremental rounds and routes again only the touched
+nets, checked in the database after each route (runs/r11, r16, r17, r20).
+
+The live-view revision (`eco/`, `signoff/dbf_eco.toml`): its RTL and bench
+patches, model and documents, its twelve bench runs (`make eco-bench`), and
+the ECO on the base's final database. The ECO script lays the new cells over
+the ECO room and recycles a freed gate only within 20 um of a new gate's
+place there; it repairs the changed nets at placement to a 1.0 ns margin with
+the other nets timed on the base's extracted parasitics, turns a delay cell of
+the base that sits on the revision's setup misses into a buffer where the hold
+slack allows, routes only the changed nets again among the base's wires on a
+fresh global route of the whole design, and hands the routed database to the
+base's last repair round (runs/r18, r19, r21). In run r20 the revision's
+routed database read -0.520 ns at ss and its final one +0.062 ns (r19:
+-3.023 ns and -0.561 ns). Its sign-off gives SIGNOFF OPEN with only the die
+area open, 209 cells added and 23 moved, the clock tree, pins, pin order and
+outline unchanged; `make scan-sim` passes on it (2,194 shifts, 17,560
+checks), and its hand-off views are built by `make eco-handoff`, with a pin
+order equal to the base's.
 
 Open, with figures in `signoff/pending` and the run records:
 
@@ -138,28 +186,26 @@ Open, with figures in `signoff/pending` and the run records:
   long edges route, but four banks and three gaps need the width of the outline
   for 30% at 1.6:1, a die of 5.82 mm2 against the die area goal of 4.58 mm2.
   Whether the target stays at this cell count is the block owner's call.
-- The running `make` of r17 kept the ECO recipe that it read when it started;
-  the recipe changed during the run, so the live-view revision was built by a
-  second `make` in the same clone (runs/r17, r19). A single `make signoff` of
-  both revisions from a clean checkout has not run yet.
-- The live-view revision: its RTL and bench patches, model and documents are
-  in, and its twelve bench runs pass (`make eco-bench`: block_cycles 16,
-  switch_idle_cycles 1 with priority in use). The ECO script now routes only
-  the changed nets again, among the base's wires, on a fresh global route of
-  the whole design (the incremental mode of the global router counted the old
-  wires as still there, and a whole route put 753 nets over the antenna
-  ratio), and the base's last repair round then repairs, fills and writes the
-  revision (runs/r18). Run r19 (`make eco-signoff` at commit `f328c4a`) built
-  it on r17's final database: the changed
-  nets routed clean, and its sign-off passed the frozen items (clock tree,
-  pins, pin order, outline), equivalence with the resynthesized patched RTL,
-  the electrical limits, antennas, LVS and DRC, with 203 cells added (at most
-  250) and 49 moved (at most 360); `make scan-sim` passes on it, and its
-  pin order file equals the base's. Setup at ss misses by 0.562 ns (39
-  endpoints) on the grant path through the new decision logic, listed in
-  `signoff/pending`: the last repair round sizes but does not buffer, and a
-  trial with the repair at placement to a 1.0 ns margin ended at -0.064 ns
-  (r18). The revision is not signed off, and release 1.0 is not made.
+- Release 1.0 is not signed off: `signoff run --release` fails on both
+  configurations, on the die area goal alone (see Release 1.0 below).
+- In run r20 the commits `4ac8753` (the ECO script) and `8c2cb06` (the
+  revision's pending setup row) were pulled into the running clone before the
+  stages that read them; no recipe changed, so the one `make` built and
+  signed off both revisions. A run from a clean checkout of the release
+  commit itself, with nothing pulled in, has not been made.
+- The revision's setup slack at ss is +0.062 ns, the smallest margin of the
+  two revisions: the live-view decision still sits on the grant path between
+  the scheduler's registers and `next_row`. Registering it one stage further
+  from the grant (a change to the patch) has not been tried.
+- The revision's mutant run left two survivors that the base's run does not
+  list: mutant 11 (bit 1 of `rest - 3'd3` stuck at 0 in the `la_by_mod3`
+  function of `dbf_pkg`) and control mutant 92 (a constant bit inverted in
+  the `above_loaded` condition of `dbf_edge_seq`), beside 10, 27, 28 and the
+  control mutant 99 (`row_stream` loaded on every cycle but a grant). No test
+  has been written for 11 or 92 yet; they stay listed.
+- The last repair round's routes in the ECO ended each on 11 markers that the
+  router counted and the database's check did not have, so each ran all its
+  passes (36.7 minutes of the round in r20).
 - The router's own count stays near 1,507 in the first repair round (markers
   that the database does not have, after the route stopped once on DRT-1231 at
   an untouched pin), so each route of that round runs all its passes. Not
