@@ -231,4 +231,5 @@ Open, with figures in `signoff/pending` and the run records:
   and 28 minutes, the first beside two layout runs, and `6e99579` in 35 minutes
   with an empty HOME beside two layout trials of 6 and 8 threads. A clean
   clone of `b70f9ec` passed in 29.5 minutes with an empty HOME, the machine
-  otherwise idle but for a picture of the revision.
+  otherwise idle but for a picture of the revision. A clean clone of `7035ec7` (the release
+  records) passed in 31.2 minutes with an empty HOME, the machine otherwise idle.
