@@ -48,7 +48,7 @@ eco-edits: eco-synth $(ECO_BASE_STAGE)
 # routed database, repairs it on its extracted parasitics, fills it and writes the views.
 ECO_ROOM_NETS ?= 0
 eco-final: eco-edits
-	@$(STAGE) $(ECO_BUILD)/final.odb flow/eco.tcl flow/incremental.tcl flow/extract.tcl flow/repair.tcl \
+	@$(STAGE) $(ECO_BUILD)/final.odb flow/eco.tcl flow/incremental.tcl flow/extract.tcl flow/repair.tcl flow/sram_drive.tcl \
 	    flow/npc.tcl flow/scan.tcl flow/groute_common.tcl scripts/npc_pairs.py $(FLOW_COMMON) \
 	    constraints/func.sdc $(ECO_BUILD)/eco_edits.txt $(BUILD_DIR)/final.odb \
 	    -- "$(SETTINGS) ECO_ROOM_NETS=$(ECO_ROOM_NETS)" -- \

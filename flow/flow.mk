@@ -86,7 +86,7 @@ export REPAIR
 export PYTHON_EXE
 
 repair: route
-	@$(STAGE) $(BUILD_DIR)/final.odb flow/extract.tcl flow/repair.tcl flow/incremental.tcl flow/npc.tcl \
+	@$(STAGE) $(BUILD_DIR)/final.odb flow/extract.tcl flow/repair.tcl flow/incremental.tcl flow/npc.tcl flow/sram_drive.tcl \
 	    flow/scan.tcl flow/groute_common.tcl scripts/npc_pairs.py $(FLOW_COMMON) constraints/func.sdc \
 	    $(BUILD_DIR)/routed.odb -- "$(SETTINGS) REPAIR=$(REPAIR)" -- \
 	    sh -c 'STAGE=routed $(OPENROAD) -log $(BUILD_DIR)/extract.log flow/extract.tcl && \

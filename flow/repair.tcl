@@ -10,6 +10,7 @@ source flow/setup.tcl
 source flow/npc.tcl
 source flow/scan.tcl
 source flow/incremental.tcl
+source flow/sram_drive.tcl
 set ::clock_tree_built 1
 set round $::env(ROUND)
 # START names another database for a round to start from: the live-view ECO ends with the
@@ -139,6 +140,14 @@ if {$repair} {
         set split [split_long_nets $misses sky130_fd_sc_hd__buf_6]
         puts "repair: $split nets split by a buffer"
         lappend figures [format "%-36s %d" "round $round nets split" $split]
+
+        # The SRAM address and mask pins are held to 75% of the views' limit here, for
+        # the wires that the round's route changes and the margin that the bound asks for.
+        set sram_target [expr {0.75 * $sram_pin_slew * 1e-9}]
+        lappend figures [sram_drive_report "round $round sram pins before" $sram_target]
+        lassign [sram_drive $sram_target sky130_fd_sc_hd__buf_8] sized buffered
+        lappend figures [format "%-36s %d sized, %d buffered" "round $round sram drivers" $sized $buffered]
+        puts [lindex $figures end]
     }
 
     # The resizer builds its trees from the session's global routes, which go stale on a
@@ -163,6 +172,13 @@ if {$repair} {
     global_route -start_incremental
     set hold_margin [expr {$round == 3 ? $last_hold_margin : $repair_hold_margin}]
     repair_timing -hold -hold_margin $hold_margin
+    # A hold buffer may since have landed in front of an SRAM pin.
+    if {$round == 3} {
+        lassign [sram_drive $sram_target sky130_fd_sc_hd__buf_8] sized buffered
+        lappend figures [format "%-36s %d sized, %d buffered" "round $round sram drivers after hold" $sized $buffered]
+        lappend figures [sram_drive_report "round $round sram pins after" $sram_target]
+        puts [join [lrange $figures end-1 end] \n]
+    }
 
     # A cell that abuts a neighbour with npc shapes too close to its own (npc.2) gets a
     # site of room on each side and moves.
