@@ -1,5 +1,5 @@
 diff --git a/tb/dbf_tb.sv b/tb/dbf_tb.sv
-index 2cbd040..e66f4f4 100644
+index 2cbd040..7838c96 100644
 --- a/tb/dbf_tb.sv
 +++ b/tb/dbf_tb.sv
 @@ -4,7 +4,8 @@
@@ -435,7 +435,7 @@ index 2cbd040..e66f4f4 100644
      run_plain_pictures();
    endtask
  
-@@ -1532,6 +1808,127 @@ module dbf_tb;
+@@ -1532,6 +1808,130 @@ module dbf_tb;
                    i == 0 ? 8'hff : 8'h00, i == 0 ? 40 : 30);
    endtask
  
@@ -533,12 +533,13 @@ index 2cbd040..e66f4f4 100644
 +
 +  // Streams 0 and 1 enabled, stream 1 prioritized, and stream 3 enabled
 +  // after the priority grant of stream 1, all with rows waiting from the
-+  // start. Stream 0 must then be granted no later than the third grant
-+  // after its own. The rule model takes the enables of a phase as fixed
-+  // from its start, so only the pass bound judges these grants.
++  // start. The rule model takes the enables of a phase as fixed from its
++  // start, so the pass bound and the first five grants, which the interface
++  // gives for this case, judge these grants instead.
 +  task automatic run_late_enable();
 +    bit ended;
 +    begin_phase("late_enable");
++    grant_trace = "";
 +    model_on = 1'b0;
 +    priority_bits = 4'b0010;
 +    @(clk_edge);
@@ -555,6 +556,8 @@ index 2cbd040..e66f4f4 100644
 +    write_reg(REG_SCTRL + 12'h60, 32'h1);
 +    wait_done_or_reset(ended);
 +    $display("note: streams 1011, prioritized 0010, stream 3 enabled after two grants, grants%s", grant_trace);
++    if (grant_trace.len() < 10 || grant_trace.substr(0, 9) != " 0 1 1 0 3")
++      fail($sformatf("grants%s, where the first five must be 0, 1, 1, 0, 3", grant_trace));
 +    grant_trace = "";
 +    priority_bits = 4'b0000;
 +    model_on = 1'b1;
@@ -563,7 +566,7 @@ index 2cbd040..e66f4f4 100644
    task automatic run_stall();
      bit ended;
  
-@@ -2031,7 +2428,7 @@ module dbf_tb;
+@@ -2031,7 +2431,7 @@ module dbf_tb;
        expect_reg(REG_SRANGE + 12'(32 * s), 32'hffff_ffff, 32'h007f_003f);
        expect_reg(REG_SPIC + 12'(32 * s), 32'hffff_ffff, 32'h01ff_01ff);
        expect_reg(REG_SCHROMA + 12'(32 * s), 32'hffff_ffff, 32'h0000_1f1f);
@@ -572,7 +575,7 @@ index 2cbd040..e66f4f4 100644
        write_reg(REG_SRANGE + 12'(32 * s), 32'h0012_0025);
        expect_reg(REG_SRANGE + 12'(32 * s), 32'hffff_ffff, 32'h0012_0025);
      end
-@@ -2167,6 +2564,7 @@ module dbf_tb;
+@@ -2167,6 +2567,7 @@ module dbf_tb;
      // With test_mode high the synchronisers are bypassed, so both domains must
      // follow the reset pins: reset values at once, and answers right after.
      write_reg(REG_IRQ_ENABLE, 32'h0000_0fff);
@@ -580,7 +583,7 @@ index 2cbd040..e66f4f4 100644
      test_mode <= 1'b1;
      @(cfg_edge);
      rst_n <= 1'b0;
-@@ -2177,6 +2575,7 @@ module dbf_tb;
+@@ -2177,6 +2578,7 @@ module dbf_tb;
      cfg_rst_n <= 1'b1;
      @(cfg_edge);
      expect_reg(REG_IRQ_ENABLE, 32'hffff_ffff, 32'h0);
@@ -588,7 +591,7 @@ index 2cbd040..e66f4f4 100644
      expect_reg(REG_ID, 32'hffff_ffff, ID_VALUE);
      expect_reg(REG_BLOCKS, 32'hffff_ffff, 32'h0);
      read_reg(REG_IDLE, old_value);
-@@ -2200,6 +2599,8 @@ module dbf_tb;
+@@ -2200,6 +2602,8 @@ module dbf_tb;
      for (int k = 0; k <= GRANT_WINDOW; k++)
        ready_history[k] = '0;
      void'($value$plusargs("test=%s", test_name));
@@ -597,7 +600,7 @@ index 2cbd040..e66f4f4 100644
      if ($value$plusargs("seed=%d", seed))
        void'($urandom(seed));
      cycle_limit = 2_000_000;
-@@ -2223,8 +2624,10 @@ module dbf_tb;
+@@ -2223,8 +2627,10 @@ module dbf_tb;
        "errors": run_errors();
        "grant": run_grant();
        "regs": run_regs();
