@@ -193,12 +193,16 @@ the row gives the one in this design. The bench runs are named by their
        passed it over while it waited. A prioritized stream wins only if every
        other stream that waits, or is enabled ahead of it in round-robin order,
        stays within two after that grant, and round robin decides otherwise
-       (Interface, section Live-view revision). The decision is registered a
-       cycle ahead of the grant. With four streams backlogged, round robin
-       alone passes each one over three times running, so the meaning of the
-       limit in that case is referred to the block owner.
-     - live-view revision: prio_levels, prio_toggle, prio_stop, workload,
-       four
+       (Interface, section Live-view revision). A stream enabled after a
+       priority grant can come ahead of a stream that the grant passed, so
+       once a priority grant has been made, a waiting stream passed twice
+       takes the next grant that is not a priority grant. Both decisions are
+       registered a cycle ahead of the grant. With four streams backlogged,
+       round robin alone passes each one over three times running, so the
+       meaning of the limit in that case is referred to the block owner.
+     - live-view revision: prio_levels, prio_toggle, prio_stop (with its
+       late_enable phase), workload, four, and the pass-bound check at each
+       row grant
    * - F
      - medium
      - The plan loaded the chroma QP offsets at every grant, so a write during
