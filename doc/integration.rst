@@ -373,14 +373,15 @@ revision's routed database: only the scheduler's grant logic and the register
 bit change, and their new flops sit on existing clock leaves and scan chains.
 Both revisions are handed off with the same set of views.
 
-The revision adds 23 registers. On ``cfg_clk``, the four priority bits
+The revision adds 25 registers. On ``cfg_clk``, the four priority bits
 (``regs.stream_priority[3:0]``), written with ``SCTRL`` and read back in it. On
 ``clk``, the scheduler's live-view state: the counts of grants passed over for
 each stream (``sched.passed``, two bits a stream), the streams that waited at
-the last grant (``sched.waiting_before``), the registered decision
-(``sched.priority_due``, ``sched.priority_stream``), the last prioritized
-stream granted (``sched.priority_last``) and the grant of the cycle before
-(``sched.granted``, ``sched.granted_priority``). No port, register address,
+the last grant (``sched.waiting_before``), the registered decisions
+(``sched.priority_due``, ``sched.bound_due``, ``sched.priority_stream``), the
+last prioritized stream granted (``sched.priority_last``), whether any
+priority grant has been made since reset (``sched.bounded``) and the grant of
+the cycle before (``sched.granted``, ``sched.granted_priority``). No port, register address,
 reset or clock changes.
 
 

@@ -76,10 +76,10 @@ eco-handoff: eco-gds handoff
 
 # The revision's sign-off, scan shift simulation and clock tree slew. make signoff runs them
 # with the base's.
-# The live-view change adds 19 registers on clk, and each joins the chain of the register
-# nearest it (18 of them chain 2 on run r16's database), so the core chains may differ by
-# up to 19 flops more than the base's one.
-ECO_SCAN_SPREAD := 20
+# The live-view change adds 21 registers on clk, and each joins the chain of the register
+# nearest it (18 of the 19 of release 1.0 joined chain 2 on run r16's database), so the core
+# chains may differ by up to 21 flops more than the base's one.
+ECO_SCAN_SPREAD := 22
 eco-signoff: eco-gds
 	status=0; \
 	$(SIGNOFF) run signoff/dbf_eco.toml -D base=$(BUILD_DIR) -D build=$(ECO_BUILD) --record || status=1; \

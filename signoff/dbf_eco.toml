@@ -16,8 +16,8 @@ gds = "$build/final.gds"
 [frozen]
 start = "$base/final.odb"
 keep = ["clock_tree", "pins", "pin_order", "outline"]
-except = ["regs.stream_priority*", "sched.granted*", "sched.passed*", "sched.priority_*", "sched.waiting_before*"]
-reason = "a functional ECO on the routed base revision: only the changed cones and their placement and wiring may differ, and the 23 registers of the live-view change join existing leaves of the frozen tree"
+except = ["regs.stream_priority*", "sched.bound*", "sched.granted*", "sched.passed*", "sched.priority_*", "sched.waiting_before*"]
+reason = "a functional ECO on the routed base revision: only the changed cones and their placement and wiring may differ, and the 25 registers of the live-view change join existing leaves of the frozen tree"
 
 # ECO budget
 [[goal]]
