@@ -692,29 +692,45 @@ def new_stats():
 
 # Stream grants
 
-def grant_order(waiting, priority=0, enabled=None, live_view=False):
+def grant_order(waiting, priority=0, enabled=None, live_view=False, started=None):
     """Stream granted at each row boundary, or None where no stream waits.
 
     waiting holds one 4-bit mask a boundary of the streams with a row waiting,
-    and priority and enabled are masks of SCTRL bits 1 and 0. enabled defaults
-    to every stream that waits at some boundary. Without live_view the grants
-    are the base revision's round robin.
+    and priority and enabled are masks of SCTRL bits 1 and 0. enabled can also
+    be a list with one mask a boundary, for streams enabled or disabled on the
+    way, and defaults to every stream that waits at some boundary. A stream
+    waits only while it is enabled. started gives, a boundary, the streams that
+    begin to wait in the grant cycle itself, as every waiting stream does at a
+    grant from idle. Without live_view the grants are the base revision's
+    round robin.
     """
     if enabled is None:
         enabled = 0
         for mask in waiting:
             enabled |= mask
+    if isinstance(enabled, int):
+        enabled = [enabled] * len(waiting)
+    if started is None:
+        started = [0] * len(waiting)
     last = 3
     turn = 3
+    bounded = False
     passed = [0] * 4
     grants = []
-    for mask in waiting:
+    for mask, streams, new in zip(waiting, enabled, started):
+        mask &= streams
+        new &= mask
+        for s in range(4):
+            if new >> s & 1:
+                passed[s] = 0
         order = [(last + 1 + k) % 4 for k in range(4)]
         grant = next((s for s in order if mask >> s & 1), None)
-        moves_pointer = True
+        by_priority = False
 
+        # The decision sees the streams of the cycle before, so a stream that
+        # begins to wait in the grant cycle refuses the priority grant.
         ready = mask & priority
-        if live_view and ready:
+        if live_view and ready and not new:
             candidate = next(s for s in ((turn + 1 + k) % 4 for k in range(4))
                              if ready >> s & 1)
             # every other waiting stream keeps its turn within two passes,
@@ -724,14 +740,20 @@ def grant_order(waiting, priority=0, enabled=None, live_view=False):
             for s in order:
                 if mask >> s & 1 and s != candidate and passed[s] + ahead > 1:
                     safe = False
-                if (mask | enabled) >> s & 1:
+                if streams >> s & 1:
                     ahead += 1
             if safe:
                 grant = candidate
-                turn = candidate
-                moves_pointer = False
+                by_priority = True
 
-        if grant is not None and moves_pointer:
+        # bound after the first priority grant, off with four streams enabled
+        if live_view and bounded and not by_priority and streams != 0b1111:
+            grant = next((s for s in range(4) if mask >> s & 1 and passed[s] >= 2), grant)
+
+        if by_priority:
+            turn = grant
+            bounded = True
+        elif grant is not None:
             last = grant
         for s in range(4):
             if s == grant or not mask >> s & 1:

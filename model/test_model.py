@@ -475,12 +475,18 @@ def test_case_files_round_trip(tmp_path):
 
 # Stream grants
 
-def longest_pass(waiting, grants):
-    """Most grants running that passed over one waiting stream."""
+def longest_pass(waiting, grants, started=None):
+    """Most grants running that passed over one waiting stream.
+
+    A stream in started begins to wait anew at that boundary, so its run
+    starts again there.
+    """
     run = [0] * 4
     worst = 0
-    for mask, grant in zip(waiting, grants):
+    for k, (mask, grant) in enumerate(zip(waiting, grants)):
         for s in range(4):
+            if started is not None and started[k] >> s & 1:
+                run[s] = 0
             if s == grant or not mask >> s & 1:
                 run[s] = 0
             else:
@@ -542,3 +548,58 @@ def test_four_backlogged_is_round_robin():
         grants = model.grant_order(waiting, priority=priority, live_view=True)
         assert grants == [0, 1, 2, 3] * 10
         assert longest_pass(waiting, grants) == 3
+
+
+
+def test_priority_waits_for_a_stream_enabled_ahead():
+    # streams 0 to 2 enabled, stream 1 waiting only from the second grant
+    grants = model.grant_order([0b0101, 0b0111, 0b0111], priority=0b0001,
+                               enabled=0b0111, live_view=True)
+    assert grants == [0, 1, 2]
+
+
+def test_no_priority_grant_beside_a_stream_starting_to_wait():
+    assert model.grant_order([0b0011], priority=0b0010, live_view=True) == [1]
+    for started in (0b0001, 0b0011):
+        assert model.grant_order([0b0011], priority=0b0010, live_view=True,
+                                 started=[started]) == [0]
+
+
+def test_bound_after_a_late_enable():
+    # stream 3 enabled after the priority grant of stream 1, with rows waiting
+    waiting = [0b1011] * 8
+    enabled = [0b0011] * 2 + [0b1011] * 6
+    started = [0b0011] + [0] * 7
+    grants = model.grant_order(waiting, priority=0b0010, enabled=enabled,
+                               live_view=True, started=started)
+    assert grants[:5] == [0, 1, 1, 0, 3]
+    effective = [mask & streams for mask, streams in zip(waiting, enabled)]
+    assert longest_pass(effective, grants) <= 2
+
+
+def test_bound_is_off_with_four_streams_enabled():
+    # Stream 3 has two passes at the last grant and round robin passes it.
+    waiting = [0b1010, 0b1111, 0b1010, 0b1101]
+    grants = model.grant_order(waiting, priority=0b1101, enabled=0b1111, live_view=True)
+    assert grants == [3, 0, 1, 2]
+    assert longest_pass(waiting, grants) == 3
+
+
+def test_priority_keeps_the_pass_limit_as_streams_are_enabled():
+    rng = np.random.default_rng(17)
+    for trial in range(400):
+        streams = [0b0111, 0b1011, 0b1101, 0b1110][trial % 4]
+        enabled = []
+        on = streams
+        for boundary in range(40):
+            if rng.random() < 0.2:
+                on = int(rng.integers(0, 16)) & streams
+            enabled.append(on)
+        waiting = [int(mask) for mask in rng.integers(0, 16, 40)]
+        effective = [mask & on for mask, on in zip(waiting, enabled)]
+        started = [mask & int(rng.integers(0, 16)) if rng.random() < 0.3 else 0
+                   for mask in effective]
+        for priority in subsets(streams):
+            grants = model.grant_order(waiting, priority=priority, enabled=enabled,
+                                       live_view=True, started=started)
+            assert longest_pass(effective, grants, started) <= 2, (trial, bin(priority))
