@@ -1,5 +1,5 @@
 diff --git a/tb/dbf_tb.sv b/tb/dbf_tb.sv
-index 2cbd040..7838c96 100644
+index 2cbd040..7fd3e1d 100644
 --- a/tb/dbf_tb.sv
 +++ b/tb/dbf_tb.sv
 @@ -4,7 +4,8 @@
@@ -12,7 +12,7 @@ index 2cbd040..7838c96 100644
  module dbf_tb;
  
    localparam int BEAT_DEPTH = 1 << 19;
-@@ -377,6 +378,18 @@ module dbf_tb;
+@@ -377,6 +378,25 @@ module dbf_tb;
    bit out_pattern = 1'b0;
    longint pattern_start = 0;
  
@@ -28,10 +28,17 @@ index 2cbd040..7838c96 100644
 +  longint judged_cycle = 0;
 +  string grant_trace = "";
 +
++  // SCTRL enables as the scheduler sees them, with the streams whose SCTRL
++  // write is in flight, and both over the grant window
++  logic [3:0] sctrl_enable = '0;
++  logic [3:0] sctrl_moving = '0;
++  logic [3:0] enable_history [GRANT_WINDOW + 1];
++  logic [3:0] moving_history [GRANT_WINDOW + 1];
++
    // Counts
    int last_granted = 3;
    int phase_grants = 0;
-@@ -484,6 +497,17 @@ module dbf_tb;
+@@ -484,6 +504,17 @@ module dbf_tb;
          offer_rows[s] = limit_rows[s];
          limit_rows[s] = -1;
        end
@@ -49,7 +56,7 @@ index 2cbd040..7838c96 100644
      $display("note: case %s loaded", name);
    endfunction
  
-@@ -728,6 +752,7 @@ module dbf_tb;
+@@ -728,6 +759,7 @@ module dbf_tb;
      rec_presenting = 1'b0;
      par_presenting = 1'b0;
      last_granted = 3;
@@ -57,7 +64,7 @@ index 2cbd040..7838c96 100644
      region_open = 1'b0;
      for (int s = 0; s < 4; s++) begin
        if (!active[s])
-@@ -758,6 +783,171 @@ module dbf_tb;
+@@ -758,6 +790,203 @@ module dbf_tb;
      end
    endfunction
  
@@ -65,6 +72,7 @@ index 2cbd040..7838c96 100644
 +
 +  int rr_pointer = 3;
 +  int turn_pointer = 3;
++  bit rule_bounded = 1'b0;
 +
 +  function automatic void reset_grant_model();
 +    for (int s = 0; s < 4; s++) begin
@@ -73,6 +81,7 @@ index 2cbd040..7838c96 100644
 +    end
 +    rr_pointer = 3;
 +    turn_pointer = 3;
++    rule_bounded = 1'b0;
 +  endfunction
 +
 +  function automatic int round_robin(int pointer, logic [3:0] waiting);
@@ -87,7 +96,7 @@ index 2cbd040..7838c96 100644
 +    int count;
 +    count = 0;
 +    for (int t = 0; t < 4; t++)
-+      if (t != s && active[t] && (t - rr_pointer + 3) % 4 < (s - rr_pointer + 3) % 4)
++      if (t != s && sctrl_enable[t] && (t - rr_pointer + 3) % 4 < (s - rr_pointer + 3) % 4)
 +        count++;
 +    return count;
 +  endfunction
@@ -104,7 +113,7 @@ index 2cbd040..7838c96 100644
 +    steady = 1'b0;
 +    for (int s = 0; s < 4; s++) begin
 +      for (int k = 1; k <= GRANT_WINDOW; k++)
-+        history[s][k] = ready_history[k][s] && active[s] && !skip_pending[s];
++        history[s][k] = ready_history[k][s] && enable_history[k][s] && !skip_pending[s];
 +      all[s] = &history[s];
 +      any[s] = |history[s];
 +      waiting[s] = any[s];
@@ -121,13 +130,25 @@ index 2cbd040..7838c96 100644
 +    return 1'b1;
 +  endfunction
 +
++  // A stream's enable and priority bit are not known while its SCTRL write
++  // is in flight. That matters where its rows are offered, and at a steady
++  // grant for every stream, which may count as ahead of a waiting one.
++  function automatic bit control_settled(bit steady);
++    for (int k = 1; k <= GRANT_WINDOW; k++)
++      if ((moving_history[k] & (steady ? 4'hf : ready_history[k])) != 0)
++        return 1'b0;
++    return 1'b1;
++  endfunction
++
 +  function automatic void judge_grant(int g);
 +    logic [3:0] waiting;
 +    bit steady;
 +    int enabled;
 +    int candidate;
++    int bound;
 +    bit wins;
 +    int expected;
++    string rule;
 +
 +    judged_cycle = cycle;
 +    for (int s = 0; s < 4; s++) begin
@@ -137,6 +158,12 @@ index 2cbd040..7838c96 100644
 +    end
 +    if (!waiting_at_grant(waiting, steady)) begin
 +      fail($sformatf("rows_ready moved within %0d cycles of the grant of stream %0d, so the grant is not judged",
++                     GRANT_WINDOW, g));
++      rr_pointer = g;
++      return;
++    end
++    if (!control_settled(steady)) begin
++      fail($sformatf("SCTRL was written within %0d cycles of the grant of stream %0d, so the grant is not judged",
 +                     GRANT_WINDOW, g));
 +      rr_pointer = g;
 +      return;
@@ -159,17 +186,29 @@ index 2cbd040..7838c96 100644
 +    for (int s = 0; s < 4; s++)
 +      if (wins && waiting[s] && s != candidate && passed[s] + ahead_of(s) > 1)
 +        wins = 1'b0;
-+    expected = wins ? candidate : round_robin(rr_pointer, waiting);
-+    if (g != expected && wins)
-+      fail($sformatf("grant of stream %0d, where the rule grants stream %0d by priority: waiting %b, prioritized %b, passed %0d %0d %0d %0d, round robin at %0d, turn at %0d",
-+                     g, expected, waiting, priority_bits, passed[0], passed[1], passed[2], passed[3], rr_pointer, turn_pointer));
-+    else if (g != expected)
-+      fail($sformatf("grant of stream %0d, where the rule grants stream %0d by round robin: waiting %b, prioritized %b, passed %0d %0d %0d %0d, round robin at %0d, turn at %0d",
-+                     g, expected, waiting, priority_bits, passed[0], passed[1], passed[2], passed[3], rr_pointer, turn_pointer));
-+    if (wins && g == candidate)
++
++    // From the first priority grant on, the lowest-numbered waiting stream
++    // with two passes takes a grant that priority does not, unless all four
++    // streams are enabled. The scheduler keeps two bits of passes, so a count
++    // above 2 counts as 2.
++    bound = -1;
++    if (steady && !wins && rule_bounded && sctrl_enable != 4'hf)
++      for (int s = 3; s >= 0; s--)
++        if (waiting[s] && passed[s] >= 2)
++          bound = s;
++
++    expected = wins ? candidate : bound >= 0 ? bound : round_robin(rr_pointer, waiting);
++    rule = wins ? "by priority" : bound >= 0 ? "by the bound" : "by round robin";
++    if (g != expected)
++      fail($sformatf("grant of stream %0d, where the rule grants stream %0d %s: waiting %b, enabled %b, prioritized %b, passed %0d %0d %0d %0d, round robin at %0d, turn at %0d, bound %s",
++                     g, expected, rule, waiting, sctrl_enable, priority_bits, passed[0], passed[1], passed[2], passed[3],
++                     rr_pointer, turn_pointer, rule_bounded ? "on" : "off"));
++    if (wins && g == candidate) begin
 +      turn_pointer = g;
-+    else
++      rule_bounded = 1'b1;
++    end else begin
 +      rr_pointer = g;
++    end
 +
 +    // passed-over counts
 +    for (int s = 0; s < 4; s++) begin
@@ -229,7 +268,7 @@ index 2cbd040..7838c96 100644
    // Grants
  
    function automatic void take_grant(int g);
-@@ -778,7 +968,7 @@ module dbf_tb;
+@@ -778,7 +1007,7 @@ module dbf_tb;
      end
      if (!any[g])
        fail($sformatf("grant of stream %0d, whose rec_rows_ready was low", g));
@@ -238,7 +277,7 @@ index 2cbd040..7838c96 100644
        for (int k = 1; k <= 4; k++) begin
          c = (last_granted + k) % 4;
          if (c == g)
-@@ -787,6 +977,10 @@ module dbf_tb;
+@@ -787,6 +1016,10 @@ module dbf_tb;
            fail($sformatf("round robin from stream %0d granted %0d and passed over waiting stream %0d", last_granted, g, c));
        end
      last_granted = g;
@@ -249,10 +288,16 @@ index 2cbd040..7838c96 100644
  
      if (config_error[g])
        fail($sformatf("grant of stream %0d, which has a configuration error", g));
-@@ -1016,6 +1210,18 @@ module dbf_tb;
+@@ -1016,6 +1249,24 @@ module dbf_tb;
      for (int k = GRANT_WINDOW; k > 0; k--)
        ready_history[k] = ready_history[k - 1];
      ready_history[0] = rec_rows_ready;
++    for (int k = GRANT_WINDOW; k > 0; k--) begin
++      enable_history[k] = enable_history[k - 1];
++      moving_history[k] = moving_history[k - 1];
++    end
++    enable_history[0] = sctrl_enable;
++    moving_history[0] = sctrl_moving;
 +    for (int s = 0; s < 4; s++) begin
 +      if (!(ready_history[0][s] && bound_enabled[s]))
 +        bound_passes[s] = 0;
@@ -263,23 +308,24 @@ index 2cbd040..7838c96 100644
 +    end
 +    if (model_on && cycle - GRANT_WINDOW > judged_cycle)
 +      for (int s = 0; s < 4; s++)
-+        if (!(ready_history[GRANT_WINDOW][s] && active[s] && !skip_pending[s]))
++        if (!(ready_history[GRANT_WINDOW][s] && enable_history[GRANT_WINDOW][s] && !skip_pending[s]))
 +          stopped[s] = 1'b1;
  
      if (!rst_n) begin
        core_in_reset = 1'b1;
-@@ -1107,6 +1313,10 @@ module dbf_tb;
+@@ -1107,6 +1358,11 @@ module dbf_tb;
      seen.rdata = axi_rdata;
      seen.rresp = axi_rresp;
      -> cfg_edge;
 +    if (!cfg_rst_n) begin
 +      bound_enabled = '0;
 +      bound_flush = 4'hf;
++      sctrl_enable = '0;
 +    end
      if (!cfg_rst_n && (axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid))
        fail($sformatf("cfg reset: awready %b wready %b arready %b bvalid %b rvalid %b",
                       axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid));
-@@ -1276,9 +1486,20 @@ module dbf_tb;
+@@ -1276,9 +1532,28 @@ module dbf_tb;
      ok = 1'b1;
    endtask
  
@@ -294,13 +340,21 @@ index 2cbd040..7838c96 100644
 +      bound_flush[s] = 1'b1;
 +    if (control && !data[0])
 +      bound_enabled[s] = 1'b0;
++    if (control && model_on && (data[2] || (!data[0] && sctrl_enable[s] && rows_on)))
++      fail($sformatf("SCTRL write %h of stream %0d may run a flush, which the grant model does not follow", data, s));
++    if (control)
++      sctrl_moving[s] = 1'b1;
      axi_write(addr, data, 4'hf, ok);
 +    if (control && data[0] && ok)
 +      bound_enabled[s] = 1'b1;
++    if (control && ok)
++      sctrl_enable[s] = data[0];
++    if (control)
++      sctrl_moving[s] = 1'b0;
      if (!ok)
        fail($sformatf("write of %h did not complete", addr));
    endtask
-@@ -1299,14 +1520,37 @@ module dbf_tb;
+@@ -1299,14 +1574,37 @@ module dbf_tb;
  
    task automatic write_config(bit second);
      logic [63:0] line;
@@ -341,7 +395,7 @@ index 2cbd040..7838c96 100644
    endtask
  
    // Streams of the next case stay enabled, because a disable can run as a
-@@ -1344,6 +1588,11 @@ module dbf_tb;
+@@ -1344,6 +1642,11 @@ module dbf_tb;
      @(cfg_edge);
      disable_other_streams();
      write_config(1'b0);
@@ -353,7 +407,7 @@ index 2cbd040..7838c96 100644
      rows_on = 1'b1;
    endtask
  
-@@ -1367,6 +1616,7 @@ module dbf_tb;
+@@ -1367,6 +1670,7 @@ module dbf_tb;
      for (int s = 0; s < 4; s++)
        if (active[s] && (rec_queue.size() != 0 || par_queue.size() != 0))
          fail("a granted row was never taken in full");
@@ -361,7 +415,7 @@ index 2cbd040..7838c96 100644
      @(cfg_edge);
    endtask
  
-@@ -1462,19 +1712,34 @@ module dbf_tb;
+@@ -1462,19 +1766,34 @@ module dbf_tb;
  
    // Runs
  
@@ -404,7 +458,7 @@ index 2cbd040..7838c96 100644
      if (block_cycles > 16.0)
        fail($sformatf("block_cycles %0.2f above 16", block_cycles));
    endtask
-@@ -1493,14 +1758,25 @@ module dbf_tb;
+@@ -1493,14 +1812,25 @@ module dbf_tb;
      wait_done();
      if (!counters_cleared)
        report_row_counts();
@@ -435,7 +489,7 @@ index 2cbd040..7838c96 100644
      run_plain_pictures();
    endtask
  
-@@ -1532,6 +1808,130 @@ module dbf_tb;
+@@ -1532,6 +1862,128 @@ module dbf_tb;
                    i == 0 ? 8'hff : 8'h00, i == 0 ? 40 : 30);
    endtask
  
@@ -533,14 +587,13 @@ index 2cbd040..7838c96 100644
 +
 +  // Streams 0 and 1 enabled, stream 1 prioritized, and stream 3 enabled
 +  // after the priority grant of stream 1, all with rows waiting from the
-+  // start. The rule model takes the enables of a phase as fixed from its
-+  // start, so the pass bound and the first five grants, which the interface
-+  // gives for this case, judge these grants instead.
++  // start. The interface gives the first five grants for this case, and the
++  // grant model judges every grant, with stream 3 counted from its enable.
 +  task automatic run_late_enable();
 +    bit ended;
 +    begin_phase("late_enable");
 +    grant_trace = "";
-+    model_on = 1'b0;
++    model_on = 1'b1;
 +    priority_bits = 4'b0010;
 +    @(clk_edge);
 +    rows_on = 1'b0;
@@ -560,13 +613,12 @@ index 2cbd040..7838c96 100644
 +      fail($sformatf("grants%s, where the first five must be 0, 1, 1, 0, 3", grant_trace));
 +    grant_trace = "";
 +    priority_bits = 4'b0000;
-+    model_on = 1'b1;
 +  endtask
 +
    task automatic run_stall();
      bit ended;
  
-@@ -2031,7 +2431,7 @@ module dbf_tb;
+@@ -2031,7 +2483,7 @@ module dbf_tb;
        expect_reg(REG_SRANGE + 12'(32 * s), 32'hffff_ffff, 32'h007f_003f);
        expect_reg(REG_SPIC + 12'(32 * s), 32'hffff_ffff, 32'h01ff_01ff);
        expect_reg(REG_SCHROMA + 12'(32 * s), 32'hffff_ffff, 32'h0000_1f1f);
@@ -575,7 +627,7 @@ index 2cbd040..7838c96 100644
        write_reg(REG_SRANGE + 12'(32 * s), 32'h0012_0025);
        expect_reg(REG_SRANGE + 12'(32 * s), 32'hffff_ffff, 32'h0012_0025);
      end
-@@ -2167,6 +2567,7 @@ module dbf_tb;
+@@ -2167,6 +2619,7 @@ module dbf_tb;
      // With test_mode high the synchronisers are bypassed, so both domains must
      // follow the reset pins: reset values at once, and answers right after.
      write_reg(REG_IRQ_ENABLE, 32'h0000_0fff);
@@ -583,7 +635,7 @@ index 2cbd040..7838c96 100644
      test_mode <= 1'b1;
      @(cfg_edge);
      rst_n <= 1'b0;
-@@ -2177,6 +2578,7 @@ module dbf_tb;
+@@ -2177,6 +2630,7 @@ module dbf_tb;
      cfg_rst_n <= 1'b1;
      @(cfg_edge);
      expect_reg(REG_IRQ_ENABLE, 32'hffff_ffff, 32'h0);
@@ -591,16 +643,23 @@ index 2cbd040..7838c96 100644
      expect_reg(REG_ID, 32'hffff_ffff, ID_VALUE);
      expect_reg(REG_BLOCKS, 32'hffff_ffff, 32'h0);
      read_reg(REG_IDLE, old_value);
-@@ -2200,6 +2602,8 @@ module dbf_tb;
-     for (int k = 0; k <= GRANT_WINDOW; k++)
+@@ -2197,9 +2651,14 @@ module dbf_tb;
+ 
+   initial begin
+     int seed;
+-    for (int k = 0; k <= GRANT_WINDOW; k++)
++    for (int k = 0; k <= GRANT_WINDOW; k++) begin
        ready_history[k] = '0;
++      enable_history[k] = '0;
++      moving_history[k] = '0;
++    end
      void'($value$plusargs("test=%s", test_name));
 +    live_view = $test$plusargs("live_view");
 +    reset_grant_model();
      if ($value$plusargs("seed=%d", seed))
        void'($urandom(seed));
      cycle_limit = 2_000_000;
-@@ -2223,8 +2627,10 @@ module dbf_tb;
+@@ -2223,8 +2682,10 @@ module dbf_tb;
        "errors": run_errors();
        "grant": run_grant();
        "regs": run_regs();
