@@ -1,5 +1,5 @@
 diff --git a/tb/dbf_tb.sv b/tb/dbf_tb.sv
-index 2cbd040..7fd3e1d 100644
+index 2cbd040..6727de7 100644
 --- a/tb/dbf_tb.sv
 +++ b/tb/dbf_tb.sv
 @@ -4,7 +4,8 @@
@@ -64,7 +64,7 @@ index 2cbd040..7fd3e1d 100644
      region_open = 1'b0;
      for (int s = 0; s < 4; s++) begin
        if (!active[s])
-@@ -758,6 +790,203 @@ module dbf_tb;
+@@ -758,6 +790,205 @@ module dbf_tb;
      end
    endfunction
  
@@ -149,6 +149,7 @@ index 2cbd040..7fd3e1d 100644
 +    bit wins;
 +    int expected;
 +    string rule;
++    string bound_state;
 +
 +    judged_cycle = cycle;
 +    for (int s = 0; s < 4; s++) begin
@@ -199,10 +200,11 @@ index 2cbd040..7fd3e1d 100644
 +
 +    expected = wins ? candidate : bound >= 0 ? bound : round_robin(rr_pointer, waiting);
 +    rule = wins ? "by priority" : bound >= 0 ? "by the bound" : "by round robin";
++    bound_state = rule_bounded ? "on" : "off";
 +    if (g != expected)
 +      fail($sformatf("grant of stream %0d, where the rule grants stream %0d %s: waiting %b, enabled %b, prioritized %b, passed %0d %0d %0d %0d, round robin at %0d, turn at %0d, bound %s",
 +                     g, expected, rule, waiting, sctrl_enable, priority_bits, passed[0], passed[1], passed[2], passed[3],
-+                     rr_pointer, turn_pointer, rule_bounded ? "on" : "off"));
++                     rr_pointer, turn_pointer, bound_state));
 +    if (wins && g == candidate) begin
 +      turn_pointer = g;
 +      rule_bounded = 1'b1;
@@ -268,7 +270,7 @@ index 2cbd040..7fd3e1d 100644
    // Grants
  
    function automatic void take_grant(int g);
-@@ -778,7 +1007,7 @@ module dbf_tb;
+@@ -778,7 +1009,7 @@ module dbf_tb;
      end
      if (!any[g])
        fail($sformatf("grant of stream %0d, whose rec_rows_ready was low", g));
@@ -277,7 +279,7 @@ index 2cbd040..7fd3e1d 100644
        for (int k = 1; k <= 4; k++) begin
          c = (last_granted + k) % 4;
          if (c == g)
-@@ -787,6 +1016,10 @@ module dbf_tb;
+@@ -787,6 +1018,10 @@ module dbf_tb;
            fail($sformatf("round robin from stream %0d granted %0d and passed over waiting stream %0d", last_granted, g, c));
        end
      last_granted = g;
@@ -288,7 +290,7 @@ index 2cbd040..7fd3e1d 100644
  
      if (config_error[g])
        fail($sformatf("grant of stream %0d, which has a configuration error", g));
-@@ -1016,6 +1249,24 @@ module dbf_tb;
+@@ -1016,6 +1251,24 @@ module dbf_tb;
      for (int k = GRANT_WINDOW; k > 0; k--)
        ready_history[k] = ready_history[k - 1];
      ready_history[0] = rec_rows_ready;
@@ -313,7 +315,7 @@ index 2cbd040..7fd3e1d 100644
  
      if (!rst_n) begin
        core_in_reset = 1'b1;
-@@ -1107,6 +1358,11 @@ module dbf_tb;
+@@ -1107,6 +1360,11 @@ module dbf_tb;
      seen.rdata = axi_rdata;
      seen.rresp = axi_rresp;
      -> cfg_edge;
@@ -325,7 +327,7 @@ index 2cbd040..7fd3e1d 100644
      if (!cfg_rst_n && (axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid))
        fail($sformatf("cfg reset: awready %b wready %b arready %b bvalid %b rvalid %b",
                       axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid));
-@@ -1276,9 +1532,28 @@ module dbf_tb;
+@@ -1276,9 +1534,28 @@ module dbf_tb;
      ok = 1'b1;
    endtask
  
@@ -354,7 +356,7 @@ index 2cbd040..7fd3e1d 100644
      if (!ok)
        fail($sformatf("write of %h did not complete", addr));
    endtask
-@@ -1299,14 +1574,37 @@ module dbf_tb;
+@@ -1299,14 +1576,37 @@ module dbf_tb;
  
    task automatic write_config(bit second);
      logic [63:0] line;
@@ -395,7 +397,7 @@ index 2cbd040..7fd3e1d 100644
    endtask
  
    // Streams of the next case stay enabled, because a disable can run as a
-@@ -1344,6 +1642,11 @@ module dbf_tb;
+@@ -1344,6 +1644,11 @@ module dbf_tb;
      @(cfg_edge);
      disable_other_streams();
      write_config(1'b0);
@@ -407,7 +409,7 @@ index 2cbd040..7fd3e1d 100644
      rows_on = 1'b1;
    endtask
  
-@@ -1367,6 +1670,7 @@ module dbf_tb;
+@@ -1367,6 +1672,7 @@ module dbf_tb;
      for (int s = 0; s < 4; s++)
        if (active[s] && (rec_queue.size() != 0 || par_queue.size() != 0))
          fail("a granted row was never taken in full");
@@ -415,7 +417,7 @@ index 2cbd040..7fd3e1d 100644
      @(cfg_edge);
    endtask
  
-@@ -1462,19 +1766,34 @@ module dbf_tb;
+@@ -1462,19 +1768,34 @@ module dbf_tb;
  
    // Runs
  
@@ -458,7 +460,7 @@ index 2cbd040..7fd3e1d 100644
      if (block_cycles > 16.0)
        fail($sformatf("block_cycles %0.2f above 16", block_cycles));
    endtask
-@@ -1493,14 +1812,25 @@ module dbf_tb;
+@@ -1493,14 +1814,25 @@ module dbf_tb;
      wait_done();
      if (!counters_cleared)
        report_row_counts();
@@ -489,7 +491,7 @@ index 2cbd040..7fd3e1d 100644
      run_plain_pictures();
    endtask
  
-@@ -1532,6 +1862,128 @@ module dbf_tb;
+@@ -1532,6 +1864,128 @@ module dbf_tb;
                    i == 0 ? 8'hff : 8'h00, i == 0 ? 40 : 30);
    endtask
  
@@ -618,7 +620,7 @@ index 2cbd040..7fd3e1d 100644
    task automatic run_stall();
      bit ended;
  
-@@ -2031,7 +2483,7 @@ module dbf_tb;
+@@ -2031,7 +2485,7 @@ module dbf_tb;
        expect_reg(REG_SRANGE + 12'(32 * s), 32'hffff_ffff, 32'h007f_003f);
        expect_reg(REG_SPIC + 12'(32 * s), 32'hffff_ffff, 32'h01ff_01ff);
        expect_reg(REG_SCHROMA + 12'(32 * s), 32'hffff_ffff, 32'h0000_1f1f);
@@ -627,7 +629,7 @@ index 2cbd040..7fd3e1d 100644
        write_reg(REG_SRANGE + 12'(32 * s), 32'h0012_0025);
        expect_reg(REG_SRANGE + 12'(32 * s), 32'hffff_ffff, 32'h0012_0025);
      end
-@@ -2167,6 +2619,7 @@ module dbf_tb;
+@@ -2167,6 +2621,7 @@ module dbf_tb;
      // With test_mode high the synchronisers are bypassed, so both domains must
      // follow the reset pins: reset values at once, and answers right after.
      write_reg(REG_IRQ_ENABLE, 32'h0000_0fff);
@@ -635,7 +637,7 @@ index 2cbd040..7fd3e1d 100644
      test_mode <= 1'b1;
      @(cfg_edge);
      rst_n <= 1'b0;
-@@ -2177,6 +2630,7 @@ module dbf_tb;
+@@ -2177,6 +2632,7 @@ module dbf_tb;
      cfg_rst_n <= 1'b1;
      @(cfg_edge);
      expect_reg(REG_IRQ_ENABLE, 32'hffff_ffff, 32'h0);
@@ -643,7 +645,7 @@ index 2cbd040..7fd3e1d 100644
      expect_reg(REG_ID, 32'hffff_ffff, ID_VALUE);
      expect_reg(REG_BLOCKS, 32'hffff_ffff, 32'h0);
      read_reg(REG_IDLE, old_value);
-@@ -2197,9 +2651,14 @@ module dbf_tb;
+@@ -2197,9 +2653,14 @@ module dbf_tb;
  
    initial begin
      int seed;
@@ -659,7 +661,7 @@ index 2cbd040..7fd3e1d 100644
      if ($value$plusargs("seed=%d", seed))
        void'($urandom(seed));
      cycle_limit = 2_000_000;
-@@ -2223,8 +2682,10 @@ module dbf_tb;
+@@ -2223,8 +2684,10 @@ module dbf_tb;
        "errors": run_errors();
        "grant": run_grant();
        "regs": run_regs();
