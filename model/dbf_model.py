@@ -699,10 +699,10 @@ def grant_order(waiting, priority=0, enabled=None, live_view=False, started=None
     and priority and enabled are masks of SCTRL bits 1 and 0. enabled can also
     be a list with one mask a boundary, for streams enabled or disabled on the
     way, and defaults to every stream that waits at some boundary. A stream
-    waits only while it is enabled. started gives, a boundary, the streams that
-    begin to wait in the grant cycle itself, as every waiting stream does at a
-    grant from idle. Without live_view the grants are the base revision's
-    round robin.
+    waits only while it is enabled. started holds one mask a boundary of the
+    streams that begin to wait in the grant cycle itself, as every waiting
+    stream does at a grant from idle. Without live_view the grants are the
+    base revision's round robin.
     """
     if enabled is None:
         enabled = 0

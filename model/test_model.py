@@ -550,7 +550,6 @@ def test_four_backlogged_is_round_robin():
         assert longest_pass(waiting, grants) == 3
 
 
-
 def test_priority_waits_for_a_stream_enabled_ahead():
     # streams 0 to 2 enabled, stream 1 waiting only from the second grant
     grants = model.grant_order([0b0101, 0b0111, 0b0111], priority=0b0001,
@@ -591,7 +590,7 @@ def test_priority_keeps_the_pass_limit_as_streams_are_enabled():
         streams = [0b0111, 0b1011, 0b1101, 0b1110][trial % 4]
         enabled = []
         on = streams
-        for boundary in range(40):
+        for _ in range(40):
             if rng.random() < 0.2:
                 on = int(rng.integers(0, 16)) & streams
             enabled.append(on)
