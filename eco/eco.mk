@@ -31,18 +31,30 @@ eco-synth: eco-src
 # The revision's layout: the edit list from the two synthesized netlists, then one ECO
 # round on the base's final database (BUILD_DIR). BASE_READY=1 takes that database as it
 # stands instead of bringing the base's stages up to date first.
-.PHONY: eco-edits eco-final eco-gds eco-handoff eco-signoff
+.PHONY: eco-edits eco-resynth-selftest eco-final eco-gds eco-handoff eco-signoff
 
 ECO_BASE_STAGE := $(if $(filter 1,$(BASE_READY)),,repair)
 ECO_LIBERTY = --liberty $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
 	$(foreach master,$(SRAM_MASTERS),--liberty $(ECO_BUILD)/views/$(master).lib)
 
+# The cones' edit list is mapped again for area, and the result must be proven equal to it.
+ECO_CELL_LIBERTY = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+
 eco-edits: eco-synth $(ECO_BASE_STAGE)
-	@$(STAGE) $(ECO_BUILD)/eco_edits.txt scripts/eco_cones.py $(BUILD_DIR)/synth.v $(ECO_BUILD)/synth.v \
-	    $(BUILD_DIR)/final.v -- "$(SETTINGS)" -- \
-	    $(PYTHON_EXE) scripts/eco_cones.py --base $(BUILD_DIR)/synth.v --patched $(ECO_BUILD)/synth.v \
+	@$(STAGE) $(ECO_BUILD)/eco_edits.txt scripts/eco_cones.py scripts/eco_resynth.py $(BUILD_DIR)/synth.v \
+	    $(ECO_BUILD)/synth.v $(BUILD_DIR)/final.v -- "$(SETTINGS)" -- \
+	    sh -c '$(PYTHON_EXE) scripts/eco_cones.py --base $(BUILD_DIR)/synth.v --patched $(ECO_BUILD)/synth.v \
 	    --final $(BUILD_DIR)/final.v $(ECO_LIBERTY) \
-	    --edits $(ECO_BUILD)/eco_edits.txt --report $(ECO_BUILD)/eco_cones.rpt
+	    --edits $(ECO_BUILD)/eco_cones_edits.txt --report $(ECO_BUILD)/eco_cones.rpt && \
+	    $(PYTHON_EXE) scripts/eco_resynth.py --edits $(ECO_BUILD)/eco_cones_edits.txt \
+	    --out $(ECO_BUILD)/eco_edits.txt --liberty $(ECO_CELL_LIBERTY) --work $(ECO_BUILD)/resynth'
+
+# The proof of the mapped list must refuse a list with one gate changed.
+eco-resynth-selftest:
+	if $(PYTHON_EXE) scripts/eco_resynth.py --edits $(ECO_BUILD)/eco_cones_edits.txt \
+	    --out $(ECO_BUILD)/eco_edits_broken.txt --liberty $(ECO_CELL_LIBERTY) \
+	    --work $(ECO_BUILD)/resynth_selftest --break-one; then \
+	    echo "eco_resynth passed a list with one gate changed"; exit 1; fi
 
 # The ECO script edits, places and routes; the base's last repair round, started on that
 # routed database, repairs it on its extracted parasitics, fills it and writes the views.

@@ -63,17 +63,21 @@
      input  logic [3:0]      flush_request,
      input  logic [3:0]      flush_parity,
      input  logic [3:0][5:0] stream_base,
-@@ -179,23 +182,129 @@
+@@ -179,27 +182,135 @@
          end
      end
  
 -    // round robin from the last granted stream
 +    // round robin from the last round-robin grant
++    // Synthesis keeps the three marked nets, so that the ECO's edit list finds
++    // the grant logic of the base at them and copies smaller cones.
      logic [1:0] last_stream;
+-    logic [1:0] choice;
 +    logic [1:0] rr_choice;
-     logic [1:0] choice;
++    (* keep *) logic [1:0] choice;
      logic       slot_free;
-     logic       grant_now;
+-    logic       grant_now;
++    (* keep *) logic       grant_now;
  
      // The loop runs from the farthest stream to the nearest, so the nearest
 -    // candidate after the last grant is the one left in choice.
@@ -197,7 +201,12 @@
      // Candidates are qualified by the registered error, which lags a register write
      // by a cycle. A new picture whose stream has an error from that write is held
      // back at the grant instead, which keeps the unregistered error off the round robin.
-@@ -292,7 +401,7 @@
+-    logic fresh_error;
++    (* keep *) logic fresh_error;
+ 
+     assign fresh_error = !open[choice] && !flush_candidate[choice] && error_now[choice];
+     assign slot_free = !desc_valid && !rec_busy && !par_busy && (!running || fixed || fix);
+@@ -292,7 +403,7 @@
              end
  
              if (grant_now) begin
@@ -206,7 +215,7 @@
                  desc_valid <= 1'b1;
                  desc_pending <= !grant_flush && !synced[choice];
                  unit_check <= !synced[choice];
-@@ -340,6 +449,37 @@
+@@ -340,6 +451,37 @@
          end
          if (rst_n && grant_now) begin
              assert (!desc_pending);

@@ -4,6 +4,7 @@
 import argparse
 import fnmatch
 import heapq
+import itertools
 import random
 import re
 import sys
@@ -14,6 +15,7 @@ ENDPOINT_NODES = 50000
 ENDPOINT_CONFLICTS = 100000
 RANDOM_PATTERNS = 4096
 SUBSTITUTIONS = 16
+CONE_LIMITS = (None, 48, 24)
 EXAMPLE_WEIGHT = 32
 
 
@@ -1236,7 +1238,8 @@ class Substitution:
     the base endpoints closer to the patched ones. The proofs that follow decide what is
     still changed, so a poor choice costs cells but never correctness."""
 
-    def __init__(self, base, patched, matching, final, cells, base_points, patched_points, changed, new_registers):
+    def __init__(self, base, patched, matching, final, cells, base_points, patched_points, changed, new_registers,
+                 cone_limit=None):
         self.base = base
         self.patched = patched
         self.matching = matching
@@ -1284,6 +1287,8 @@ class Substitution:
         self.candidates = []
         for number in sorted(new_cone):
             if self.signatures.key[number][0] != 'logic':
+                continue
+            if cone_limit is not None and len(self.cone([number], lambda node: node in new_cone)) > cone_limit:
                 continue
             for base_number, flip in by_value.get(self.neutral(number, resets, neutral), []):
                 self.candidates.append((base_number, number, flip))
@@ -1670,10 +1675,58 @@ def main():
         sys.exit(1)
 
     # substituted nets
+    # The greedy choice weighs what a substituted net brings to the endpoints, not what its
+    # new cone costs, and one net with a wide cone can cost more than it saves. So the
+    # edit list is built once for each limit on the candidates' new cones, and the one
+    # with the fewest new gates is written.
+    trials = []
+    for cone_limit in CONE_LIMITS:
+        trial = edit_list(base, patched, matching, final, cells, signatures, functions, base_points,
+                          patched_points, verdicts, changed, new_registers, removed_registers, cone_limit)
+        print(f'eco_cones: new cones of at most {cone_limit or "any size"}: {trial["edits"].created_cells} gates, '
+              f'{len(trial["substitution"].chosen)} nets substituted')
+        trials.append(trial)
+    best = min(trials, key=lambda trial: (trial['edits'].created_cells, len(trial['in_place'].pairs)))
+    substitution = best['substitution']
+    changed = best['changed']
+    edits = best['edits']
+    in_place = best['in_place']
+    substitutes, flops, rewires, connections, removals = (best[name] for name in
+                                                          ('substitutes', 'flops', 'rewires', 'connections', 'removals'))
+    report.write(''.join(best['notes']))
+    report.write(f'substitution trials: {" ".join(str(trial["edits"].created_cells) for trial in trials)} gates '
+                 f'at cone limits {" ".join(str(trial["cone_limit"]) for trial in trials)}\n')
+
+    lines, absorbed = absorb_inverters(substitutes + edits.lines + flops + rewires + connections + removals, cells)
+    edits.created_cells -= absorbed
+    report.write(f'inverters absorbed: {absorbed}\n')
+    with open(options.edits, 'w') as out:
+        for key in new_registers:
+            out.write(f'net {tcl(key)}\n')
+        for line in lines:
+            out.write(line + '\n')
+
+    summary = (f'nets substituted: {len(substitutes)}; '
+               f'cells to create: {edits.created_cells} gates, {len(new_registers)} registers; '
+               f'nets reused: {edits.reused}; gates changed in place: {len(in_place.pairs)} '
+               f'with {len(rewires)} pins; endpoint pins to reconnect: {len(connections)}; '
+               f'registers to remove: {len(removed_registers)}')
+    report.write(summary + '\n')
+    report.close()
+    print(f'eco_cones: {counts["differs"] + counts["undecided"]} changed endpoints ({counts["undecided"]} undecided), '
+          f'{len(changed)} after {len(substitution.chosen)} substituted nets, {counts["equal"]} restructured but equal, '
+          f'{len(new_registers)} new and {len(removed_registers)} removed registers')
+    print(f'eco_cones: {summary}')
+
+
+def edit_list(base, patched, matching, final, cells, signatures, functions, base_points, patched_points,
+              verdicts, changed, new_registers, removed_registers, cone_limit):
+    """Substituted nets, the proofs again, and the edits, for one limit on the new cones."""
+    notes = []
     # The base is compared again with each chosen net standing for its new function. Its
     # old driver keeps its function for any load that still needs it.
     substitution = Substitution(base, patched, matching, final, cells, base_points, patched_points,
-                                changed, new_registers)
+                                changed, new_registers, cone_limit)
     if substitution.chosen:
         override = {}
         for _, number, flip, _, _, net in substitution.chosen:
@@ -1686,10 +1739,10 @@ def main():
         verdicts = compare_points(base, patched, matching, base_points, patched_points)
         changed = sorted(point for point, verdict in verdicts.items() if verdict != 'equal')
     for base_number, number, flip, name, pin, net in substitution.chosen:
-        report.write(f'substituted {name}/{pin} ({net}){" inverted" if flip else ""}\n')
-    report.write(f'changed after substitution: {len(changed)}\n')
+        notes.append(f'substituted {name}/{pin} ({net}){" inverted" if flip else ""}\n')
+    notes.append(f'changed after substitution: {len(changed)}\n')
     for point in changed:
-        report.write(f'still changed {point_name(point)} ({verdicts[point]})\n')
+        notes.append(f'still changed {point_name(point)} ({verdicts[point]})\n')
 
     # edits
     # Gates changed in place are known before any net is reused, so that no copy reads a
@@ -1749,23 +1802,143 @@ def main():
     for key in removed_registers:
         edits.final_master(base.registers[key])
 
-    with open(options.edits, 'w') as out:
-        for key in new_registers:
-            out.write(f'net {tcl(key)}\n')
-        for line in substitutes + edits.lines + flops + rewires + connections + removals:
-            out.write(line + '\n')
+    return {'cone_limit': cone_limit, 'substitution': substitution, 'changed': changed, 'edits': edits,
+            'in_place': in_place, 'substitutes': substitutes, 'flops': flops, 'rewires': rewires,
+            'connections': connections, 'removals': removals, 'notes': notes}
 
-    summary = (f'nets substituted: {len(substitutes)}; '
-               f'cells to create: {edits.created_cells} gates, {len(new_registers)} registers; '
-               f'nets reused: {edits.reused}; gates changed in place: {len(in_place.pairs)} '
-               f'with {len(rewires)} pins; endpoint pins to reconnect: {len(connections)}; '
-               f'registers to remove: {len(removed_registers)}')
-    report.write(summary + '\n')
-    report.close()
-    print(f'eco_cones: {counts["differs"] + counts["undecided"]} changed endpoints ({counts["undecided"]} undecided), '
-          f'{len(changed)} after {len(substitution.chosen)} substituted nets, {counts["equal"]} restructured but equal, '
-          f'{len(new_registers)} new and {len(removed_registers)} removed registers')
-    print(f'eco_cones: {summary}')
+
+def absorb_inverters(lines, cells):
+    """Inverters that the copied cones leave on new nets: an inverter of an inverter gives
+    way to the first one's input, and a gate whose only load is an inverter becomes its
+    complement. Returns the lines without them."""
+    cell_line = re.compile(r'^cell \{(\S+)\} \{(\S+)\} \{(\S+)\} \{(\S+)\} \{(.*)\}$')
+    complements = {}
+    for cell in cells.values():
+        if cell.kind == 'logic' and len(cell.outputs) == 1:
+            (output, _), = cell.outputs.items()
+            count, table = cell.tables[output]
+            complements.setdefault((tuple(cell.inputs), count, table ^ ((1 << (1 << count)) - 1)), []).append(cell.name)
+
+    def complement(master):
+        cell = cells[master]
+        (output, _), = cell.outputs.items()
+        count, table = cell.tables[output]
+        found = complements.get((tuple(cell.inputs), count, table), [])
+        if not found:
+            return None
+        drive = re.search(r'_(\d+)$', master)
+        same = [name for name in found if drive and name.endswith('_' + drive.group(1))]
+        return sorted(same or found)[0]
+
+    # gates by function, for an inverter taken into the input of its one load
+    by_count = defaultdict(list)
+    for cell in cells.values():
+        if cell.kind == 'logic' and len(cell.outputs) == 1 and 2 <= len(cell.inputs) <= 4 \
+                and not re.search(r'probe|lpflow|dly|clk|mux', cell.name):
+            by_count[len(cell.inputs)].append(cell)
+
+    def with_inverted_input(master, pin):
+        cell = cells[master]
+        (output, _), = cell.outputs.items()
+        count, table = cell.tables[output]
+        flip = 1 << cell.inputs.index(pin)
+        wanted = sum(((table >> (minterm ^ flip)) & 1) << minterm for minterm in range(1 << count))
+        drive = re.search(r'_(\d+)$', master).group(1)
+        found = []
+        for other in by_count[count]:
+            (other_output, _), = other.outputs.items()
+            other_table = other.tables[other_output][1]
+            for order in itertools.permutations(range(count)):
+                if all(((other_table >> sum(((minterm >> order[bit]) & 1) << bit for bit in range(count))) & 1)
+                       == ((wanted >> minterm) & 1) for minterm in range(1 << count)):
+                    found.append((not other.name.endswith('_' + drive), not other.name.endswith('_1'), other.name,
+                                  other_output, order))
+                    break
+        return min(found) if found else None
+
+    changed = True
+    removed = 0
+    while changed:
+        changed = False
+        gates = {}
+        for position, line in enumerate(lines):
+            match = cell_line.match(line)
+            if match:
+                gates[match.group(4)] = (position,) + match.groups()
+        text = '\n'.join(lines)
+        loads = defaultdict(int)
+        for net in re.findall(r'\{new \{(eco_net_\d+)\}\}', text):
+            loads[net] += 1
+        for net, (position, name, master, output, _, pins) in gates.items():
+            if not cells[master].tables.get(output) == (1, 0b01):
+                continue
+            source = re.fullmatch(r'\{\S+\} (\{new \{(eco_net_\d+)\}\}|\{pin \{[^{}]*\} \{[^{}]*\}\}|\{port \{[^{}]*\}\}|\{const \{[01]\}\})', pins)
+            if not source or not source.group(2) or source.group(2) not in gates:
+                continue
+            inner = source.group(2)
+            inner_position, inner_name, inner_master, inner_output, _, inner_pins = gates[inner]
+            if cells[inner_master].tables.get(inner_output) == (1, 0b01):
+                replacement = re.fullmatch(r'\{\S+\} (.*)', inner_pins).group(1)
+            elif loads[inner] == 1 and complement(inner_master):
+                other = complement(inner_master)
+                (other_output, _), = cells[other].outputs.items()
+                lines[inner_position] = (f'cell {{{inner_name}}} {{{other}}} {{{other_output}}} {{{inner}}} '
+                                         f'{{{inner_pins}}}')
+                replacement = f'{{new {{{inner}}}}}'
+            else:
+                continue
+            lines = [line.replace(f'{{new {{{net}}}}}', replacement) for line in lines]
+            lines[position] = None
+            lines = [line for line in lines if line is not None and line != f'net {{{net}}}']
+            removed += 1
+            changed = True
+            break
+        if not changed:
+            # an inverter whose loads are all gates that have a form with that input inverted
+            for net, (position, name, master, output, _, pins) in gates.items():
+                if cells[master].tables.get(output) != (1, 0b01):
+                    continue
+                source = re.fullmatch(r'\{\S+\} (.*)', pins).group(1)
+                reference_text = f'{{new {{{net}}}}}'
+                users = [(index, line) for index, line in enumerate(lines) if reference_text in line]
+                if len(users) != loads[net] or not all(cell_line.match(line) for _, line in users):
+                    continue
+                rewritten = {}
+                for index, line in users:
+                    _, user_name, user_master, _, user_net, user_pins = (None,) + cell_line.match(line).groups()
+                    pairs = re.findall(r'\{(\S+)\} (\{new \{[^{}]*\}\}|\{pin \{[^{}]*\} \{[^{}]*\}\}|'
+                                       r'\{port \{[^{}]*\}\}|\{const \{[01]\}\})', user_pins)
+                    hits = [pin for pin, found in pairs if found == reference_text]
+                    if len(hits) != 1 or len(pairs) != len(cells[user_master].inputs):
+                        break
+                    choice = with_inverted_input(user_master, hits[0])
+                    if choice is None:
+                        break
+                    _, _, other, other_output, order = choice
+                    inputs = cells[user_master].inputs
+                    sources = {pin_name: (source if found == reference_text else found) for pin_name, found in pairs}
+                    other_inputs = cells[other].inputs
+                    connections = ' '.join(f'{{{other_inputs[bit]}}} {sources[inputs[order[bit]]]}'
+                                           for bit in range(len(other_inputs)))
+                    rewritten[index] = (f'cell {{{user_name}}} {{{other}}} {{{other_output}}} {{{user_net}}} '
+                                        f'{{{connections}}}')
+                else:
+                    for index, line in rewritten.items():
+                        lines[index] = line
+                    lines = [line for line_index, line in enumerate(lines)
+                             if line_index != position and line != f'net {{{net}}}']
+                    removed += 1
+                    changed = True
+                    break
+        if not changed:
+            # a gate left without loads by the double inversions
+            for net, (position, name, master, output, _, pins) in gates.items():
+                if loads[net] == 0:
+                    lines = [line for index, line in enumerate(lines) if index != position and line != f'net {{{net}}}']
+                    removed += 1
+                    changed = True
+                    break
+    return lines, removed
 
 
 def compare_points(base, patched, matching, base_points, patched_points):
