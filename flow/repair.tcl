@@ -135,19 +135,22 @@ if {$repair} {
     # repair_design on the routed database (run r11: a nand4_4 driving one inverter
     # 490 um away at 1.85 ns), with a buffer halfway between the driver and its loads.
     if {$round == 3} {
-        set misses $build_dir/repair${round}_electrical_design.rpt
-        report_check_types -max_slew -max_capacitance -violators > $misses
-        set split [split_long_nets $misses sky130_fd_sc_hd__buf_6]
-        puts "repair: $split nets split by a buffer"
-        lappend figures [format "%-36s %d" "round $round nets split" $split]
-
-        # The SRAM address and mask pins are held to 75% of the views' limit here, for
-        # the wires that the round's route changes and the margin that the bound asks for.
+        # The SRAM address and mask pins are held to 75% of the views' limit, for the
+        # wires that the round's route changes and the margin that the bound asks for.
+        # Their drivers are sized before the split below, which in r28 put 92 buffers
+        # against the banks' pins, after which the incremental global route ran for
+        # over 100 minutes without finishing.
         set sram_target [expr {0.75 * $sram_pin_slew * 1e-9}]
         lappend figures [sram_drive_report "round $round sram pins before" $sram_target]
         lassign [sram_drive $sram_target sky130_fd_sc_hd__buf_8] sized buffered
         lappend figures [format "%-36s %d sized, %d buffered" "round $round sram drivers" $sized $buffered]
         puts [lindex $figures end]
+
+        set misses $build_dir/repair${round}_electrical_design.rpt
+        report_check_types -max_slew -max_capacitance -violators > $misses
+        set split [split_long_nets $misses sky130_fd_sc_hd__buf_6]
+        puts "repair: $split nets split by a buffer"
+        lappend figures [format "%-36s %d" "round $round nets split" $split]
     }
 
     # The resizer builds its trees from the session's global routes, which go stale on a
