@@ -234,6 +234,10 @@ if {$repair} {
     }
     if {[llength $padded]} { set_placement_padding -instances $padded -left 0 -right 0 }
 }
+# The tie cells' padding also served legalisation only. A resized driver that the round
+# placed beside a locked tie cell failed the placement check on it in r28 (DPL-0033),
+# where the npc.2 judge had passed the abutment.
+set_placement_padding -masters $tie_cell -left 0 -right 0
 
 # Filler cells close every row, so that wells and rails run unbroken between cells.
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

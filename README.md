@@ -137,7 +137,7 @@ follows the thread count), so the 20-minute aim is not met.
 | `make eco-src` | the live-view revision's sources: the frozen ones with `eco/*.patch` applied, in `build/eco/src/` |
 | `make eco-bench` | the live-view revision's twelve bench runs through `signoff run signoff/dbf_eco.toml --only lock,design,bench` |
 | `make eco-synth` | the live-view revision's netlist, by the base's synthesis script |
-| `make eco-final` | the live-view revision's layout: the edit list from both netlists (`scripts/eco_cones.py`), then one ECO round on the base's final database (`flow/eco.tcl`: the edits, the new cells laid over the ECO room, repair of the changed nets, and the whole design routed again, globally and in detail); `BASE_READY=1` takes the base's database as it stands |
+| `make eco-final` | the live-view revision's layout: the edit list from both netlists (`scripts/eco_cones.py`), its new gates mapped again for area and proven equal to it by yosys' equivalence passes (`scripts/eco_resynth.py`; `make eco-resynth-selftest` must see that proof refuse a list with one gate changed), then one ECO round on the base's final database (`flow/eco.tcl`: the edits, the new cells laid over the ECO room, repair of the changed nets, and the whole design routed again, globally and in detail); `BASE_READY=1` takes the base's database as it stands |
 | `make eco-gds`, `make eco-handoff` | the revision's GDS, and its hand-off views, with its pin order compared with the base's |
 | `make eco-signoff` | `signoff run signoff/dbf_eco.toml` and the scan shift simulation on the revision |
 | `make clock-report` | insertion delay and skew of both clocks at ss, tt and ff |
