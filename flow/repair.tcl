@@ -170,6 +170,11 @@ if {$repair} {
     # timed without parasitics until the next extraction (EST-0027), and its tree would
     # come from a global route gone stale within the same repair.
     if {$round > 1} { lappend setup_options -skip_buffering }
+
+    # The last round clones no gates. In r28 it placed a clone 670 um from the driver of
+    # its input, whose net then read 0.23 pF once routed (-1.256 ns at ss), and no later
+    # round is left to repair that.
+    if {$round == 3} { lappend setup_options -skip_gate_cloning }
     repair_timing -setup -setup_margin $routed_setup_margin {*}$setup_options
     global_route -end_incremental
     global_route -start_incremental
