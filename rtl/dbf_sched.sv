@@ -153,6 +153,7 @@ module dbf_sched (
     logic [3:0] candidate;
     logic [3:0] flush_done_now;
     logic [3:0] served_parity;
+    logic [3:0] flush_again;
 
     // A disable is remembered until its flush is granted, so a cfg reset or a
     // short disable still ends the picture after the stream is enabled again.
@@ -175,7 +176,7 @@ module dbf_sched (
             data_candidate[s] = stream_enable[s] && rows_ready[s] && (open[s] || !error_q[s]);
             candidate[s] = flush_candidate[s] || data_candidate[s];
             flush_done_now[s] = (flush_wanted[s] && !open[s] && !starting[s] && !flush_outstanding[s])
-                || (row_end && running && run_flush && run_stream == 2'(s) && served_parity[s] == flush_parity[s]);
+                || (row_end && running && run_flush && run_stream == 2'(s) && !flush_again[s] && served_parity[s] == flush_parity[s]);
         end
     end
 
@@ -241,13 +242,23 @@ module dbf_sched (
     end
 
     // A flush serves the requests made up to its grant, and up to the grant of the
-    // stream's next picture while it runs. A request made later keeps the request
-    // set when the flush ends, so that it ends the next picture in turn.
+    // stream's next picture while it runs. Any request made later keeps the request
+    // set when the flush ends, so that it ends the next picture in turn. The parity
+    // alone would take two later requests for none, so any change of it after the
+    // serving grant is held in flush_again.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             served_parity <= '0;
-        end else if (grant_now && (grant_flush || flush_outstanding[choice])) begin
-            served_parity[choice] <= flush_parity[choice];
+            flush_again <= '0;
+        end else begin
+            for (int s = 0; s < 4; s++) begin
+                if (grant_now && choice == 2'(s) && (grant_flush || flush_outstanding[s])) begin
+                    served_parity[s] <= flush_parity[s];
+                    flush_again[s] <= 1'b0;
+                end else if (served_parity[s] != flush_parity[s]) begin
+                    flush_again[s] <= 1'b1;
+                end
+            end
         end
     end
 
