@@ -457,6 +457,11 @@ stream with a picture in progress has been disabled, however briefly and by a
 ``cfg_rst_n`` too, that picture ends after the row already granted, even if the
 stream is enabled again before then.
 
+While a stream's flush runs, the flush requests written up to the grant of the
+stream's next row are served by it. Requests written after that grant, one or
+any number of them, make one request that ends the new picture in turn, and
+SCTRL reads ``flush`` 1 until that picture's flush slots have run.
+
 Live-view revision
 ~~~~~~~~~~~~~~~~~~
 
