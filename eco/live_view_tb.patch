@@ -1,5 +1,5 @@
 diff --git a/tb/dbf_tb.sv b/tb/dbf_tb.sv
-index 2cbd040..6727de7 100644
+index a58bc82..054cc9c 100644
 --- a/tb/dbf_tb.sv
 +++ b/tb/dbf_tb.sv
 @@ -4,7 +4,8 @@
@@ -620,7 +620,7 @@ index 2cbd040..6727de7 100644
    task automatic run_stall();
      bit ended;
  
-@@ -2031,7 +2485,7 @@ module dbf_tb;
+@@ -2126,7 +2580,7 @@ module dbf_tb;
        expect_reg(REG_SRANGE + 12'(32 * s), 32'hffff_ffff, 32'h007f_003f);
        expect_reg(REG_SPIC + 12'(32 * s), 32'hffff_ffff, 32'h01ff_01ff);
        expect_reg(REG_SCHROMA + 12'(32 * s), 32'hffff_ffff, 32'h0000_1f1f);
@@ -629,7 +629,7 @@ index 2cbd040..6727de7 100644
        write_reg(REG_SRANGE + 12'(32 * s), 32'h0012_0025);
        expect_reg(REG_SRANGE + 12'(32 * s), 32'hffff_ffff, 32'h0012_0025);
      end
-@@ -2167,6 +2621,7 @@ module dbf_tb;
+@@ -2262,6 +2716,7 @@ module dbf_tb;
      // With test_mode high the synchronisers are bypassed, so both domains must
      // follow the reset pins: reset values at once, and answers right after.
      write_reg(REG_IRQ_ENABLE, 32'h0000_0fff);
@@ -637,7 +637,7 @@ index 2cbd040..6727de7 100644
      test_mode <= 1'b1;
      @(cfg_edge);
      rst_n <= 1'b0;
-@@ -2177,6 +2632,7 @@ module dbf_tb;
+@@ -2272,6 +2727,7 @@ module dbf_tb;
      cfg_rst_n <= 1'b1;
      @(cfg_edge);
      expect_reg(REG_IRQ_ENABLE, 32'hffff_ffff, 32'h0);
@@ -645,7 +645,7 @@ index 2cbd040..6727de7 100644
      expect_reg(REG_ID, 32'hffff_ffff, ID_VALUE);
      expect_reg(REG_BLOCKS, 32'hffff_ffff, 32'h0);
      read_reg(REG_IDLE, old_value);
-@@ -2197,9 +2653,14 @@ module dbf_tb;
+@@ -2292,9 +2748,14 @@ module dbf_tb;
  
    initial begin
      int seed;
@@ -661,7 +661,7 @@ index 2cbd040..6727de7 100644
      if ($value$plusargs("seed=%d", seed))
        void'($urandom(seed));
      cycle_limit = 2_000_000;
-@@ -2223,8 +2684,10 @@ module dbf_tb;
+@@ -2318,8 +2779,10 @@ module dbf_tb;
        "errors": run_errors();
        "grant": run_grant();
        "regs": run_regs();

@@ -1854,6 +1854,8 @@ module dbf_tb;
 
     error_by_own_write();
     flush_during_flush();
+    for (int requests = 2; requests <= 4; requests++)
+      flush_after_grant(requests);
   endtask
 
   task automatic error_write(logic [11:0] addr, logic [31:0] data);
@@ -1962,6 +1964,99 @@ module dbf_tb;
     if (state_after[23:16] != state_before[23:16] + 8'd2)
       fail($sformatf("SSTATE of stream 0 counts %0d pictures done, %0d before the two flushes",
                      state_after[23:16], state_before[23:16]));
+  endtask
+
+  // Stream s gets a second picture with the rows and expected beats of its first
+  function automatic void repeat_picture(int s);
+    for (int i = 0; i < rec_end[s]; i++)
+      rec_mem[s * BEAT_DEPTH + rec_end[s] + i] = rec_mem[s * BEAT_DEPTH + i];
+    rec_mem[s * BEAT_DEPTH + 2 * rec_end[s]] = END_BEAT;
+    for (int i = 0; i < par_end[s]; i++)
+      par_mem[s * WORD_DEPTH + par_end[s] + i] = par_mem[s * WORD_DEPTH + i];
+    par_mem[s * WORD_DEPTH + 2 * par_end[s]] = END_WORD;
+    for (int i = 0; i < out_end[s]; i++)
+      out_mem[s * BEAT_DEPTH + out_end[s] + i] = out_mem[s * BEAT_DEPTH + i];
+    out_mem[s * BEAT_DEPTH + 2 * out_end[s]] = END_BEAT;
+    index_stream(s);
+  endfunction
+
+  // Stream 0 is set up for 64x128 pictures, and upstream sends one CTU row of
+  // each of two pictures. A flush request ends the first picture, and then
+  // `requests` more come after the second picture's grant, while the first
+  // picture's flush slots still run. Any number of them must end the second
+  // picture after its row, with SCTRL reading the flush until it has run.
+  task automatic flush_after_grant(int requests);
+    logic [31:0] state_before;
+    logic [31:0] state_after;
+    longint pulse_cycle;
+    string handshakes;
+    bit ended;
+
+    begin_phase($sformatf("flush_after_grant_%0d", requests));
+    @(clk_edge);
+    rows_on = 1'b0;
+    begin_plain_case(phase_name);
+    add_plain_stream(0, 0, 2, 8, 4, 1'b0, 8'h00, 30, 1'b1);
+    repeat_picture(0);
+
+    // Each picture is cut after its first row, so its beats are those of a
+    // 64x32 picture, which is what the bench holds.
+    for (int i = 0; cfg_mem[i] != END_WORD; i++)
+      if (cfg_mem[i][43:32] == REG_SPIC)
+        cfg_mem[i][31:0] = 32'h0010_0008;
+    end_plain_case();
+    offer_rows[0] = 1;
+    write_reg(REG_IRQ_STATUS, 32'hffff_ffff);
+    read_reg(REG_SSTATE, state_before);
+    start_loaded();
+
+    // first picture's row, all of its beats out
+    while (!(rec_row[0] == 1 && drained(0)))
+      @(clk_edge);
+    while (cycle - last_progress < 100)
+      @(clk_edge);
+
+    // The second picture's row is offered only once the flush has taken
+    // effect, since a grant before that would make it the first picture's row.
+    write_reg(REG_SCTRL, 32'h5);
+    offer_rows[0] = 2;
+    while (grants_seen[0] < 2)
+      @(clk_edge);
+    pulse_cycle = cycle;
+
+    // requests after the second picture's grant
+    handshakes = "";
+    repeat (3)
+      @(clk_edge);
+    for (int i = 0; i < requests; i++) begin
+      write_reg(REG_SCTRL, 32'h5);
+      handshakes = {handshakes, $sformatf(" %0d", 2 * (write_cycle - cfg_cycle) + cycle - pulse_cycle)};
+    end
+    $display("note: %0d flush requests, handshakes at clk cycles%s after the grant pulse", requests, handshakes);
+    if (out_ptr[0] >= picture_out_start[0][1])
+      fail("the first picture ended before the last flush request");
+    expect_reg(REG_SCTRL, 32'h0000_0004, 32'h0000_0004);
+
+    // first picture's last beat, the second picture in progress
+    while (out_ptr[0] < picture_out_start[0][1])
+      @(clk_edge);
+    expect_reg(REG_SCTRL, 32'h0000_0004, 32'h0000_0004);
+    expect_reg(REG_STATUS, 32'h0000_0101, 32'h0000_0101);
+    expect_reg(REG_IRQ_STATUS, 32'h0000_0001, 32'h0000_0001);
+    write_reg(REG_IRQ_STATUS, 32'h0000_0001);
+
+    // second picture's flush slots and last beat
+    wait_done_or_reset(ended);
+    if (!ended)
+      return;
+    expect_reg(REG_IRQ_STATUS, 32'h0000_0001, 32'h0000_0001);
+    expect_reg(REG_SCTRL, 32'h0000_0004, 32'h0);
+    expect_reg(REG_STATUS, 32'h0000_0f0f, 32'h0);
+    read_reg(REG_SSTATE, state_after);
+    if (state_after[23:16] != state_before[23:16] + 8'd2)
+      fail($sformatf("SSTATE of stream 0 counts %0d pictures done, %0d before the two pictures",
+                     state_after[23:16], state_before[23:16]));
+    write_reg(REG_IRQ_STATUS, 32'hffff_ffff);
   endtask
 
   longint clear_cycle = 0;
