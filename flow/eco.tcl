@@ -287,28 +287,34 @@ if {$room ne ""} {
 # The cells go into the room, laid evenly over it. Left where they are wanted, next to
 # the room, the router met its markers in the square west of it, and packed into the
 # room's middle (the cluster moved onto its centre and shrunk to fit) it met them in the
-# room (runs/r13). Each cell keeps its order among the new cells in x and in y, each
-# axis taken by rank, so that cells that are wanted together stay near each other.
+# room (runs/r13). The cells are dealt into columns by their order in x, and each column
+# is laid out by their order in y, so that cells that are wanted together stay near each
+# other. Each axis ranked on its own put cells that are wanted along a slanted line onto
+# the room's diagonal, and the router's markers piled up there (runs/r29).
 if {$room ne "" && [llength $points]} {
     set margin [expr {2 * $dbu}]
     set cells [dict keys $wanted_at]
     set count [llength $cells]
-    set ranked [dict create]
-    foreach axis {0 1} low [list [$room xMin] [$room yMin]] high [list [$room xMax] [$room yMax]] {
-        set size [expr {$high - $low - 2 * $margin}]
-        set order [lsort -integer -index 1 [lmap inst $cells {list $inst [lindex [dict get $wanted_at $inst] $axis]}]]
+    set width [expr {[$room getDX] - 2 * $margin}]
+    set height [expr {[$room getDY] - 2 * $margin}]
+    set columns [expr {max(1, int(ceil(sqrt($count * double($width) / $height))))}]
+    set by_x [lsort -integer -index 1 [lmap inst $cells {list $inst [lindex [dict get $wanted_at $inst] 0]}]]
+    for {set column 0} {$column < $columns} {incr column} {
+        set first [expr {$column * $count / $columns}]
+        set last [expr {($column + 1) * $count / $columns - 1}]
+        set members [lmap pair [lrange $by_x $first $last] {lindex $pair 0}]
+        set by_y [lsort -integer -index 1 [lmap inst $members {list $inst [lindex [dict get $wanted_at $inst] 1]}]]
+        set x [expr {int([$room xMin] + $margin + ($column + 0.5) / $columns * $width)}]
         set rank 0
-        foreach pair $order {
-            dict set ranked [lindex $pair 0] $axis [expr {int($low + $margin + ($rank + 0.5) / $count * $size)}]
+        foreach pair $by_y {
+            set y [expr {int([$room yMin] + $margin + ($rank + 0.5) / [llength $by_y] * $height)}]
+            dict set wanted_at [lindex $pair 0] [list $x $y]
             incr rank
         }
     }
-    foreach inst $cells {
-        dict set wanted_at $inst [list [dict get $ranked $inst 0] [dict get $ranked $inst 1]]
-    }
     set centre_x $room_x
     set centre_y $room_y
-    puts "eco: the $count new cells are laid evenly over the room in their order in x and in y"
+    puts "eco: the $count new cells are laid evenly over the room in $columns columns by their order in x, each by their order in y"
 }
 foreach inst $new_insts {
     if {[dict exists $wanted_at $inst]} {
