@@ -18,9 +18,11 @@ LOADS = ('substitute', 'flop', 'connect', 'rewire', 'port')
 DONT_USE = ('*probe*', '*lpflow*', '*dly*', '*clkbuf*', '*clkinv*', '*buf_*', '*conb*', '*_0',
             '*einv*', '*ebuf*')
 
-# Two area scripts; the smaller result is kept.
+# Three area scripts; the smallest result is kept. The deep synthesis stops after a
+# number of steps without a gain, not after a time, so that its result repeats.
 SCRIPTS = ('+strash;dch,-f;map,-a;strash;dch,-f;map,-a',
-           '+strash;dc2;strash;dch,-f;map,-a')
+           '+strash;dc2;strash;dch,-f;map,-a',
+           '+strash;&get,-n;&deepsyn,-J,300;&put;dch,-f;amap;strash;dch,-f;amap')
 
 
 def load_cones_module():
