@@ -34,7 +34,8 @@ proc sram_drive {limit buffer_cell} {
     set buffered 0
     set done [dict create]
     foreach iterm [sram_drive_pins] {
-        if {[sram_drive_slew $iterm] <= $limit} continue
+        set slew [sram_drive_slew $iterm]
+        if {$slew <= $limit} continue
         set net [$iterm getNet]
         if {$net eq "NULL"} { error "sram drive: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no net" }
         if {[dict exists $done [$net getName]]} continue
@@ -46,6 +47,11 @@ proc sram_drive {limit buffer_cell} {
         }
         if {$driver eq ""} { error "sram drive: net [$net getName] has no driver" }
         set driver_master [[$driver getMaster] getName]
+
+        # A driver that is already the buffer cell gets a buffer of its own only for a pin
+        # over the views' limit. The margin is for sizing: in the revision's last round it
+        # put a buffer beside each of the 92 pins, all of them driven by a buf_8 (runs/r29).
+        if {$driver_master eq $buffer_cell && $slew <= $::sram_pin_slew * 1e-9} continue
         if {[regexp {__(buf|clkbuf)_[0-9]+$} $driver_master] && $driver_master ne $buffer_cell} {
             replace_cell [$driver getName] $buffer_cell
             incr sized
