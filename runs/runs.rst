@@ -280,12 +280,32 @@ that involves a macro is an estimate.
      - 831,784 placed on 5.2 mm2 (30.86%)
      - r27-tight-rows-steps.rst
    * - r28
-     - frozen RTL with the functional repairs
-     - release run of both revisions on release 1.0's outline, 8 threads, in progress: through detailed routing when recorded
-     - -0.357 after the global-route repair
-     - not measured
-     - not measured
+     - frozen RTL with the functional repairs, without ``flush_again``
+     - the base's final database (round 3 resumed by hand from round 2's database after three fixes); no sign-off
+     - +0.017 final, extracted (-0.357 after the global-route repair)
+     - 0
+     - +0.197 (ss), +0.068 (ff)
      - 0 (37.88%)
      - router 0 after 13 passes
-     - 961,207 at global routing (29.57%)
+     - 974,697 final (29.99%)
      - r28-repaired-rtl.rst
+   * - r29
+     - r28's, with the live-view patch
+     - the revision's ECO on r28's final database, to its routed database; stopped in the last repair round
+     - -0.213 at placement (estimate)
+     -
+     -
+     - 90 with the cells on a diagonal, 32 in columns (the changed nets' global route)
+     - 0 in the database (20 passes, then two antenna rounds)
+     - 387 cells added by the ECO script
+     - r29-eco-trial.rst
+   * - r30
+     - the present RTL (``flush_again``)
+     - both revisions to GDS and sign-off, 10 threads; base SIGNOFF OPEN (die area); the revision laid out by the ECO to its last repair round, not signed off (491 cells added by the ECO script, against 250)
+     - +0.144 base in sign-off; revision -0.493 at placement (estimate)
+     - 0
+     - +0.164 (ss), +0.051 (ff) base; revision not measured
+     - 0 (37.37%)
+     - 0 in sign-off (base); revision 0 in the database after the ECO's routes
+     - 918,060 base in sign-off
+     - r30-release-run.rst
