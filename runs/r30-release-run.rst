@@ -122,8 +122,20 @@ database, then buffered all 92 SRAM address and mask nets (their drivers were
 already ``buf_8``) and split 19 nets; its routes took two rounds more for 7 and
 then 0 markers in the database.
 
-The last repair round had not written the final database when this record was
-written, so the revision's setup and hold after it are not measured here.
+The final database, on the flow's extraction::
+
+   eco_routed setup wns (slow)              -5.470 ns
+   final setup wns (slow)                   -0.980 ns    (TNS -15.511 ns)
+   final hold worst (slow / fast)           +0.167 / +0.081 ns
+   round 3 sram drivers                 0 sized, 92 buffered
+   round 3 nets split                   19
+
+The worst path runs from ``regs.srange_word[113]`` through the configuration
+error check at the grant (a chain of ``nand2`` gates), a ``clkbuf_1`` wire
+buffer of the base (``load_slew31554``, 0.966 ns into 0.102 pF, the wire to the
+ECO room) and nine gates of the edit list to ``sched.last_stream[0]``. Setup at
+ss is missed by 0.980 ns. Making that base buffer stronger, or placing the
+error check's new gates beside it, was not tried.
 
 The budget of 250 added cells is missed. Three causes are clear from the
 counts: the edit list (a third area script maps the same list into 215 gates,

@@ -301,10 +301,10 @@ that involves a macro is an estimate.
      - r29-eco-trial.rst
    * - r30
      - the present RTL (``flush_again``)
-     - both revisions to GDS and sign-off, 10 threads; base SIGNOFF OPEN (die area); the revision laid out by the ECO to its last repair round, not signed off (491 cells added by the ECO script, against 250)
-     - +0.144 base in sign-off; revision -0.493 at placement (estimate)
+     - both revisions to GDS and sign-off, 10 threads; base SIGNOFF OPEN (die area); the revision's final database by the ECO, not signed off (491 cells added by the ECO script, against 250)
+     - +0.144 base in sign-off; revision -0.980 final, extracted (-5.470 routed)
      - 0
-     - +0.164 (ss), +0.051 (ff) base; revision not measured
+     - +0.164 (ss), +0.051 (ff) base; revision +0.167 (ss), +0.081 (ff), extracted
      - 0 (37.37%)
      - 0 in sign-off (base); revision 0 in the database after the ECO's routes
      - 918,060 base in sign-off

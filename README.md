@@ -23,14 +23,14 @@ of the base reads a file that they change.
 - The base: **SIGNOFF OPEN**, 28 groups passed, open only the die area goal
   (`signoff run signoff/dbf.toml --record`).
 - The live-view revision, built as a functional ECO on the base's final
-  database: laid out by run r30's ECO stage, and **not signed off**: its last repair round was still running when this was written, and its sign-off, scan simulation, clock checks and hand-off views have not run. It misses the ECO budget of 250 added cells by its own count (see Open).
+  database: laid out by run r30's ECO stage to its final database, and **not signed off**: its sign-off, scan simulation, clock checks and hand-off views have not run. It misses setup at ss by 0.980 ns on the flow's extraction, and the ECO budget of 250 added cells by the ECO script's own count (see Open).
 
 The figures below come from run r30.
 
 | target | specification | base revision | live-view revision | source |
 |---|---|---|---|---|
-| clock | 80 MHz (12.5 ns), setup at ss_100C_1v60 | met: +0.144 ns in sign-off (+0.151 ns in the flow's extraction); -0.473 ns routed, before the three repair rounds. The switch path, on the flow's extraction: +0.16 ns into the bank addresses, +0.72 ns into `next_row` | not yet measured: -0.493 ns on the placement estimate before the ECO's repair; the last repair round had not ended | sign-off, runs/r30 |
-| hold | at ss, tt and ff | met in both modes: +0.164 ns (ss), +0.089 ns (tt), +0.051 ns (ff) in sign-off | not yet measured | sign-off, runs/r30 |
+| clock | 80 MHz (12.5 ns), setup at ss_100C_1v60 | met: +0.144 ns in sign-off (+0.151 ns in the flow's extraction); -0.473 ns routed, before the three repair rounds. The switch path, on the flow's extraction: +0.16 ns into the bank addresses, +0.72 ns into `next_row` | missed: -0.980 ns at ss (TNS -15.5 ns) on the flow's extraction of its final database, not signed off; -5.470 ns routed, before the last repair round. The worst path runs from the SRANGE registers through the configuration error check at the grant and a `clkbuf_1` wire buffer of the base (0.97 ns into 0.10 pF) to nine gates of the edit list and `sched.last_stream` | sign-off, runs/r30 |
+| hold | at ss, tt and ff | met in both modes: +0.164 ns (ss), +0.089 ns (tt), +0.051 ns (ff) in sign-off | +0.167 ns (ss) and +0.081 ns (ff) on the flow's extraction, not signed off | sign-off, runs/r30 |
 | throughput | one block with its chroma per 16 cycles | 16 cycles (`FIGURE block_cycles`) | 16 cycles, with priority in use | bench, test=workload |
 | stream switch | at most 5 idle filter cycles | `MAX_GAP` reads 1 (`FIGURE switch_idle_cycles`), its count for rows back to back, so no idle cycle at a switch | the same, with priority in use | bench, test=workload, four, b2b |
 | loop | one segment a cycle, restructured cycle-exactly | the recurrence is spread over four register stages by the segment order, with one segment issued and written back every cycle and no bubble; output trace equal to the frozen RTL's (`4df1a7a`) and to the single-cycle plain form's (`e0efd73`) over 27,715 cycles, 17 ports, each with the scheduler repairs applied (below). This reading of "the loop in one cycle" is for the block owner to accept | the same loop (the patch changes only the scheduler and the register bit) | `make trace-match` |
@@ -184,7 +184,11 @@ finishes the database.
 
 Open, with figures in `signoff/pending` and the run records:
 
-- The live-view revision misses the ECO budget of 250 added cells, and run r30
+- The live-view revision misses setup at ss by 0.980 ns (TNS -15.5 ns) on the
+  flow's extraction, on the switch path from the SRANGE registers through the
+  configuration error check at the grant into the edit list's gates and
+  `sched.last_stream`, where a base `clkbuf_1` wire buffer drives 0.10 pF to
+  the ECO room. It also misses the ECO budget of 250 added cells, and run r30
   ended before its sign-off. The ECO script's own count is 491 before its last
   repair round, which added more: the edit
   list's 260 cells (236 gates and 25 registers, with one freed gate recycled),
