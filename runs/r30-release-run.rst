@@ -145,7 +145,8 @@ antenna diodes with the repair buffers, which no change has addressed yet.
 Neither fix is in this run.
 
 Not done in this run: the revision's sign-off, ``make scan-sim``, ``make
-clock-slew`` and ``make sram-slew`` on it, and its hand-off views. The
-session ended the run before them. The base's hand-off views were built
+clock-slew`` and ``make sram-slew`` on it, and its hand-off views. The run
+was stopped during the revision's sign-off, so that CI could be timed on an
+idle machine. The base's hand-off views were built
 (``make handoff``: GDS, netlist, LEF, pin order, SDC of both modes, SPEF and
 Liberty at ss, tt and ff).

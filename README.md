@@ -91,7 +91,7 @@ the bench's stall and workload runs at 6 and 12 SAO lanes (`make lanes-bench`)
 and the self-tests of our own checks (four-state run, trace match, npc.2 pair
 judge). Global placement alone takes 19 to 25 minutes of that on its four
 threads (its result follows the thread count), so the 20-minute aim is not
-met; the times measured are under Open.
+met; the time measured is under Open.
 
 | command | what it does |
 |---|---|
@@ -255,12 +255,10 @@ Open, with figures in `signoff/pending` and the run records:
   takes 8 to 10 minutes.
 - `eco/live_view_rtl.patch` applies with line offsets (hunks 3 to 5) since the
   scheduler's `flush_again` change; its content is unchanged.
-- CI is over its 20-minute aim, and its time for the present commit has not
-  been measured on an idle machine. The last idle figure is 31.2 minutes, for a
-  clean clone of `7035ec7` (release 1.0's records). Since then CI has gained
-  `make lanes-bench` (8 to 10 minutes, built without optimization) and longer
-  bench builds. Clean clones with an empty HOME passed in 48.0 minutes
-  (`7e20669`, beside run r28) and 55.5 minutes (`3b9469d`, beside a repair
-  round and two trials), and the CI run of `df08439` passed in 28.2 minutes
-  (1,689 s) on the machine that runs CI. Every run of this work shared this
-  machine with layout runs, so the idle measurement is still to be made.
+- CI is over its 20-minute aim. A clean clone of `f1c84ed` with an empty HOME
+  passed `.ci/run` (rc 0) in 33.1 minutes (1,985 s) on this machine with
+  nothing else running, above release 1.0's 31.2 minutes (`7035ec7`). The
+  time added since comes from `make lanes-bench` (built without
+  optimization) and the longer bench builds; global placement alone takes
+  about 20 minutes on its four threads. The later commits change only this
+  README.
