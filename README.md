@@ -261,4 +261,4 @@ Open, with figures in `signoff/pending` and the run records:
   time added since comes from `make lanes-bench` (built without
   optimization) and the longer bench builds; global placement alone takes
   about 20 minutes on its four threads. The later commits change only this
-  README.
+  README and run r30's record.
