@@ -330,9 +330,52 @@ if {$eco_place eq "wanted"} {
 # is laid out by their order in y, so that cells that are wanted together stay near each
 # other. Each axis ranked on its own put cells that are wanted along a slanted line onto
 # the room's diagonal, and the router's markers piled up there (runs/r29).
+# The new gates whose outputs reach a gate of the base without passing a register carry
+# the change into the base's paths: on r30's database the grant path ran from the
+# base's candidate logic through six of them into the choice net's buffers. Dealt over
+# the square, each of them lay up to its side away from the next, and the routed
+# revision read -4.457 ns at ss before its last repair round (runs/r31). Those gates,
+# and the new gates in their fan-in back to a register, stay where they are wanted;
+# only the rest are dealt. ECO_CRITICAL=0 deals them all.
+proc critical_cone {new_insts flops} {
+    set new [dict create]
+    foreach inst $new_insts { dict set new $inst 1 }
+    foreach {inst record} $flops { dict unset new $inst }
+    set seeds {}
+    foreach inst [dict keys $new] {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            foreach load [net_loads [$iterm getNet]] {
+                set owner [$load getInst]
+                if {![dict exists $new $owner] && [cell_kind [$owner getMaster]] ni {flop clock_gate}
+                        && ![string match eco_* [$owner getName]]} {
+                    lappend seeds $inst
+                    break
+                }
+            }
+        }
+    }
+    set cone [dict create]
+    while {[llength $seeds]} {
+        set seeds [lassign $seeds inst]
+        if {[dict exists $cone $inst]} continue
+        dict set cone $inst 1
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            foreach driver [[$iterm getNet] getITerms] {
+                if {[$driver isOutputSignal] && [dict exists $new [$driver getInst]]} { lappend seeds [$driver getInst] }
+            }
+        }
+    }
+    return $cone
+}
+set critical [expr {[info exists ::env(ECO_CRITICAL)] && !$::env(ECO_CRITICAL) || $eco_place eq "wanted"
+    ? [dict create] : [critical_cone $new_insts $flops]}]
+puts "eco: [dict size $critical] new gates reach the base's logic or lead to it, and stay where they are wanted"
+
 if {$room ne "" && [llength $points]} {
     set margin [expr {2 * $dbu}]
-    set cells [dict keys $wanted_at]
+    set cells [lmap inst [dict keys $wanted_at] {expr {[dict exists $critical $inst] ? [continue] : $inst}}]
     set count [llength $cells]
     set width [expr {[$room dx] - 2 * $margin}]
     set height [expr {[$room dy] - 2 * $margin}]
@@ -354,6 +397,13 @@ if {$room ne "" && [llength $points]} {
     set centre_x $room_x
     set centre_y $room_y
     puts "eco: the $count new cells are laid evenly over the room in $columns columns by their order in x, each by their order in y"
+    # The gates left where they are wanted follow the dealt cells that they join.
+    for {set pass 0} {$pass < 5} {incr pass} {
+        foreach inst [dict keys $critical] {
+            set point [wanted_place $inst $wanted_at]
+            if {[llength $point]} { dict set wanted_at $inst $point }
+        }
+    }
 }
 foreach inst $new_insts {
     if {[dict exists $wanted_at $inst]} {
