@@ -319,3 +319,13 @@ that involves a macro is an estimate.
      - 0 in sign-off, both revisions
      - 918,060 base, 921,670 revision, in sign-off
      - r31-eco-placement.rst
+   * - r32
+     - the present RTL; the ECO's critical cone where wanted (trials)
+     - base again to its final database (r30's figures); the revision's ECO in trials on the routed base only
+     - base +0.151 final (flow extraction, as r30); revision trials -0.617 and -0.493 at placement
+     -
+     -
+     - base 0; revision trials 26 and 39 in the ECO's global route
+     - revision trial: router's count stayed at 1,491, 0 in the database
+     -
+     - r32-rebuild-and-critical-cone.rst

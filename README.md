@@ -19,7 +19,12 @@ signoff THREADS=10` from a clean clone of `0deaa0b`, with `build/` linked to an
 empty folder) built the base. Run r31 redid the base's repair stage in r30's
 folder with the SRAM pin rule of `17cb76c`, which gave the same final netlist
 (same SHA-256) and the same sign-off figures, and laid out the revision with the
-ECO of `dbadc2d` (runs/r31).
+ECO of `dbadc2d` (runs/r31). Run r32 built the base again from a clean clone
+of `2ffa9a9`, since r30's build folder was gone: every stage gave r30's figures,
+up to the final database's +0.151 ns at ss on the flow's extraction
+(runs/r32). The revision's ECO on it and both sign-offs had not run when this
+was written, so the last finished layout of the revision is run r31's, of
+`dbadc2d`, and the figures below are r30's and r31's.
 
 - The base: **SIGNOFF OPEN**, 28 groups passed, open only the die area goal
   (`signoff run signoff/dbf.toml --record`, runs r30 and r31).
@@ -189,7 +194,10 @@ comes from the cones of the two synthesized netlists, mapped again for area and
 proven equal (215 gates and 25 registers in run r31). The scheduler now lies
 207 um from the ECO room that the floorplan keeps, so the new cells are dealt
 over a square of twice the room's side centred where they are wanted, in
-columns by their order in x and each by its order in y; the changed nets are
+columns by their order in x and each by its order in y. Since `3bc58b0` the
+gates that lead into the base's logic without a register between, and their
+fan-in back to a register (31 gates), stay where they are wanted instead; no
+finished layout has that placement yet (runs/r32). The changed nets are
 sized, not buffered, at placement, routed again among the base's wires, and
 the base's last repair round finishes the database. In run r31 its sign-off
 meets the ECO budget (243 added, 146 moved), the frozen items, hold, the
@@ -211,7 +219,14 @@ Open, with figures in `signoff/pending` and the run records:
   placement read -0.980 ns on the flow's extraction and missed the budget
   (491 cells by the script's count); placing the cells where wanted stuck the
   router's count near 1,300 markers and was stopped before the database was
-  checked (runs/r31).
+  checked (runs/r31). The patched RTL itself costs little: on the two
+  synthesized netlists with no wires the worst path into `next_row` reads
+  +4.775 ns in the base and +4.617 ns in the revision (runs/r32), so the miss
+  lies in the ECO's placement and wires. Leaving the 31 gates of the grant
+  path's cone where wanted shortened the changed nets' global route by 2%
+  (39 overflows against 26) on r32's routed base, and in detailed routing the
+  router's count there stayed at 1,491 from its fifteenth pass, and the
+  database held none of them; its routed timing was not read (runs/r32).
 - The ECO script counts 35 antenna diodes (18 nets) that sign-off does not
   count as added cells. `repair_antennas -jumper_only` in their place added no
   cell, but the route after it changed nothing by the router's count, and the
