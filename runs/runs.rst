@@ -329,3 +329,13 @@ that involves a macro is an estimate.
      - revision trial: router's count stayed at 1,491, 0 in the database
      -
      - r32-rebuild-and-critical-cone.rst
+   * - r33
+     - the present RTL; the ECO's critical cone where wanted
+     - base again from a clean clone (r30's figures, same picture) and its sign-off, SIGNOFF OPEN (die area); the revision by the ECO with the critical cone where wanted, SIGNOFF OPEN (setup, die area), 249 cells added and 118 moved in sign-off
+     - +0.144 base in sign-off; revision -1.327 in sign-off (-5.603 routed)
+     - 0 base; revision -36.44
+     - +0.164 (ss), +0.051 (ff) base; revision +0.164 (ss), +0.048 (ff), in sign-off
+     - 0 (37.37%); revision 30 in the ECO's global route
+     - 0 in sign-off, both revisions
+     - 918,060 base, 921,576 revision, in sign-off
+     - r33-revision-critical-cone.rst

@@ -7,61 +7,56 @@ chroma every 16 cycles, and hands the filtered samples to frame write-out. It is
 flat block in sky130hd (sky130_fd_sc_hd) at 80 MHz, with eight 512x32 and one 256x32
 SRAM macros, an AXI4-Lite register file on a 40 MHz configuration clock, and full scan.
 
-![run r31, the live-view revision's final database](runs/r31-revision.png)
+![run r33, the live-view revision's final database](runs/r33-revision.png)
 
 The design is **not signed off**, and not at the specified 48% utilization.
 Its layout is routed clean on an outline sized for 30% utilization, because no
 arrangement at the specified 48% routed. The live-view revision misses setup
 at 80 MHz.
 
-Runs r30 and r31 are the layout of the present RTL. Run r30 (`make -k -j3
-signoff THREADS=10` from a clean clone of `0deaa0b`, with `build/` linked to an
-empty folder) built the base. Run r31 redid the base's repair stage in r30's
-folder with the SRAM pin rule of `17cb76c`, which gave the same final netlist
-(same SHA-256) and the same sign-off figures, and laid out the revision with the
-ECO of `dbadc2d` (runs/r31). Run r32 built the base again from a clean clone
-of `2ffa9a9`, since r30's build folder was gone: every stage gave r30's figures,
-up to the final database's +0.151 ns at ss on the flow's extraction
-(runs/r32). The revision's ECO on it and both sign-offs had not run when this
-was written, so the last finished layout of the revision is run r31's, of
-`dbadc2d`, and the figures below are r30's and r31's.
+Run r33 is the layout of the present RTL: `make -k -j2 eco-signoff
+eco-handoff THREADS=10` from a clean clone of `e23898e`, with `build/` linked
+to an empty folder. It built the base, which gave run r30's figures at every
+stage and the same layout picture and sign-off figures, and laid out the
+live-view revision as an ECO on that base's final database, with the gates of
+the grant path's cone left where they are wanted (`3bc58b0`). The last
+finished layout of the revision is r33's, of `e23898e` (runs/r33).
 
 - The base: **SIGNOFF OPEN**, 28 groups passed, open only the die area goal
-  (`signoff run signoff/dbf.toml --record`, runs r30 and r31).
+  (`signoff run signoff/dbf.toml --record`, runs r30, r31 and r33).
 - The live-view revision, built as a functional ECO on the base's final
-  database: **SIGNOFF FAIL** in run r31 (`signoff run signoff/dbf_eco.toml`),
-  28 groups passed. Setup at ss misses by 1.857 ns (open, `dbf_eco:slack`). The
-  goals group failed only on a pending row for the ECO budget that had nothing
-  left under it: sign-off counts 243 added cells (at most 250) and 146 moved
-  (at most 360), and that row is now removed; the whole sign-off has not run
-  since. The die area is open as in the base.
+  database: **SIGNOFF OPEN** in run r33 (`signoff run signoff/dbf_eco.toml`),
+  28 groups passed, open `slack` and `goals`. Setup at ss misses by 1.327 ns
+  (`dbf_eco:slack`), so the revision does not run at 80 MHz. The ECO budget is
+  met (249 cells added, at most 250; 118 moved, at most 360); the die area is
+  open as in the base.
 
-The base's figures below come from runs r30 and r31, the revision's from run
-r31.
+The base's figures below come from runs r30, r31 and r33 (the same figures),
+the revision's from run r33.
 
 | target | specification | base revision | live-view revision | source |
 |---|---|---|---|---|
-| clock | 80 MHz (12.5 ns), setup at ss_100C_1v60 | met: +0.144 ns in sign-off (+0.151 ns in the flow's extraction); -0.473 ns routed, before the three repair rounds. The switch path, on the flow's extraction: +0.16 ns into the bank addresses, +0.72 ns into `next_row` | missed: -1.857 ns at ss in sign-off, 278 of 30,641 endpoints (-219.7 ns in all); -4.457 ns routed, before the last repair round. The worst path runs from `sched.open[1]` through the base's grant logic and six gates of the edit list to `next_row[15]`; the ECO's routes of the changed nets run far longer than their pins' spread | sign-off, runs/r30, runs/r31 |
-| hold | at ss, tt and ff | met in both modes: +0.164 ns (ss), +0.089 ns (tt), +0.051 ns (ff) in sign-off | met in both modes: +0.164 ns (ss), +0.089 ns (tt), +0.050 ns (ff) in sign-off | sign-off, runs/r30, runs/r31 |
+| clock | 80 MHz (12.5 ns), setup at ss_100C_1v60 | met: +0.144 ns in sign-off (+0.151 ns in the flow's extraction); -0.473 ns routed, before the three repair rounds. The switch path, on the flow's extraction: +0.16 ns into the bank addresses, +0.72 ns into `next_row` | missed: -1.327 ns at ss in sign-off, 35 of 30,641 endpoints (-36.44 ns in all); -5.603 ns routed, before the last repair round. The worst path runs from `sched.open[1]` through the base's grant logic and six gates of the edit list to `next_row[15]`; the ECO's routes of the changed nets run several times longer than their pins' spread | sign-off, runs/r30, runs/r33 |
+| hold | at ss, tt and ff | met in both modes: +0.164 ns (ss), +0.089 ns (tt), +0.051 ns (ff) in sign-off | met in both modes: +0.164 ns (ss), +0.089 ns (tt), +0.048 ns (ff) in sign-off | sign-off, runs/r30, runs/r33 |
 | throughput | one block with its chroma per 16 cycles | 16 cycles (`FIGURE block_cycles`) | 16 cycles, with priority in use | bench, test=workload |
 | stream switch | at most 5 idle filter cycles | `MAX_GAP` reads 1 (`FIGURE switch_idle_cycles`), its count for rows back to back, so no idle cycle at a switch | the same, with priority in use | bench, test=workload, four, b2b |
 | loop | one segment a cycle, restructured cycle-exactly | the recurrence is spread over four register stages by the segment order, with one segment issued and written back every cycle and no bubble; output trace equal to the frozen RTL's (`4df1a7a`) and to the single-cycle plain form's (`e0efd73`) over 27,715 cycles, 17 ports, each with the scheduler repairs applied (below). This reading of "the loop in one cycle" is for the block owner to accept | the same loop (the patch changes only the scheduler and the register bit) | `make trace-match` |
 | size | about 36,000 cells | 84,388 cells after synthesis, with `SAO_LANES` = 8, the smallest block (6 lanes synthesize larger). The estimate left out most of the slot storage: about 14,000 flops hold the samples of blocks in flight, and delay-driven mapping adds buffers and wide gates (runs/r01). Nothing is padded or cut to meet the estimate | 84,284 cells after synthesis of the patched RTL, with 25 registers more | runs/r01, sign-off of r30 and r31 |
-| ECO: cells added | at most 250 | | met: 243 in sign-off (238 of the edit list, the mapped list's 215 gates and 25 registers less two recycled gates; one buffer of the repair at placement; four of the last repair round). The ECO script also counts its 35 antenna diodes (278), which sign-off's count leaves out | sign-off, runs/r31 |
-| ECO: cells moved | at most 1% of the base's instances (360) | | met: 146 in sign-off (31 by the ECO script, 0.021%; the rest resized by the last repair round) | sign-off, runs/r31 |
-| ECO: frozen items | the base's clock tree, pins, pin order and outline | | met: sign-off's `frozen` passes; the hand-off pin order equals the base's | sign-off, runs/r31 |
+| ECO: cells added | at most 250 | | met: 249 in sign-off (239 of the edit list, the mapped list's 215 gates and 25 registers less one recycled gate; three buffers of the repair at placement; seven of the last repair round). The ECO script also counts its 48 antenna diodes (290), which sign-off's count leaves out | sign-off, runs/r33 |
+| ECO: cells moved | at most 1% of the base's instances (360) | | met: 118 in sign-off (33 by the ECO script, 0.022%; sign-off also counts 188 cells resized) | sign-off, runs/r33 |
+| ECO: frozen items | the base's clock tree, pins, pin order and outline | | met: sign-off's `frozen` passes; the hand-off pin order equals the base's | sign-off, runs/r33 |
 | outline | 48% utilization at 1.6:1 | missed: die sized for 30% at 1.59:1 (5.83 mm2 in sign-off); 26.34% placed (`make check-floorplan`) | the base's outline, a frozen item (5.83 mm2 in sign-off) | runs/r30, runs/r31 |
-| routing | met1 to met5, clean | global routing 0 overflows; detailed route clean in 13 passes, and every incremental route of the repair rounds clean in the database; sign-off's routing, DRC (0) and LVS pass | 515 changed nets routed again, clean in the database; sign-off's routing, DRC (0) and LVS pass | runs/r30, runs/r31 |
-| antennas | none | none in sign-off | none in sign-off (35 diodes in the ECO's antenna round) | sign-off, runs/r30, runs/r31 |
-| electrical | the Liberty limits at every corner | met: no slew, capacitance or fanout miss at ss, tt or ff in either mode | met, as the base | sign-off, runs/r30, runs/r31 |
-| SRAM address and mask pins | 0.08 ns, in the flow's copies of the SRAM views | met: 196 pins at every corner and mode, worst 59.9 ps at ss in mode func and 74.2 ps in mode shift (`make sram-slew`); an estimate, on the typical-only views | met, with the base's figures (59.9 ps and 74.2 ps at ss); an estimate | `make sram-slew`, runs/r30, runs/r31 |
-| clocks | trees from clk and cfg_clk, SRAMs balanced to the registers, clock pin slew 150 ps at tt | met in sign-off: clock pin slew 104.96 ps at tt; port register skew 0.264 ns at ss against 0.5 ns | met in sign-off: clock pin slew 108.9 ps at tt; port register skew 0.263 ns | sign-off, runs/r30, runs/r31 |
-| clock path limit | 150 ps at every clock pin (`set_max_transition -clock_path`) | missed: 1,697 of 22,951 clock pins over 150 ps at ss in mode func (worst 311.7 ps) and 2,831 in mode shift (worst 975.5 ps); 106 and 1,731 at tt, 29 and 1,188 at ff (`make clock-slew`) | missed, with the base's worst pins: 1,697 and 2,929 of 22,976 pins at ss, 106 and 1,731 at tt, 29 and 1,191 at ff | `make clock-slew`, `signoff/pending` |
-| static IR | 3% per rail, SRAMs at 4 mW | 0.317% (5.71 mV worst), fed at the met5 strap ends on the die edges; an estimate, since the SRAMs' power is the 4 mW figure | 0.317% (5.71 mV); an estimate, as the base's | sign-off, runs r30 and r31 |
-| power | | 125.1 mW at tt on the workload; an estimate (the SRAMs' typical-only views) | 125.0 mW at tt; an estimate | sign-off, runs r30 and r31 |
-| scan | full scan, eight chains | 15,082 flops; `make scan-sim` passes on the final database (2,177 shifts, 17,424 checks) | 15,107 flops; `make scan-sim` passes (2,193 shifts, 17,552 checks) | runs/r30, runs/r31 |
-| coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | sign-off, runs r30 and r31 |
-| mutants | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 (90% and 90%); survivors 10, 27, 28 and control 92 and 98 (see Open) | 27 of 30 and 19 of 20 (90% and 95%); survivors 10, 28, 29 and control 99, the same faults as the base's 10, 27, 28 and 98; 20 and control 92 proven equivalent | sign-off, runs r30 and r31 |
+| routing | met1 to met5, clean | global routing 0 overflows; detailed route clean in 13 passes, and every incremental route of the repair rounds clean in the database; sign-off's routing, DRC (0) and LVS pass | 526 changed nets routed again, clean in the database; sign-off's routing, DRC (0) and LVS pass | runs/r30, runs/r33 |
+| antennas | none | none in sign-off | none in sign-off (48 diodes in the ECO's antenna rounds) | sign-off, runs/r30, runs/r33 |
+| electrical | the Liberty limits at every corner | met: no slew, capacitance or fanout miss at ss, tt or ff in either mode | met, as the base | sign-off, runs/r30, runs/r33 |
+| SRAM address and mask pins | 0.08 ns, in the flow's copies of the SRAM views | met: 196 pins at every corner and mode, worst 59.9 ps at ss in mode func and 74.2 ps in mode shift (`make sram-slew`); an estimate, on the typical-only views | met, with the base's figures (59.9 ps and 74.2 ps at ss); an estimate | `make sram-slew`, runs/r30, runs/r33 |
+| clocks | trees from clk and cfg_clk, SRAMs balanced to the registers, clock pin slew 150 ps at tt | met in sign-off: clock pin slew 104.96 ps at tt; port register skew 0.264 ns at ss against 0.5 ns | met in sign-off: clock pin slew 116.7 ps at tt; port register skew 0.263 ns | sign-off, runs/r30, runs/r33 |
+| clock path limit | 150 ps at every clock pin (`set_max_transition -clock_path`) | missed: 1,697 of 22,951 clock pins over 150 ps at ss in mode func (worst 311.7 ps) and 2,831 in mode shift (worst 975.5 ps); 106 and 1,731 at tt, 29 and 1,188 at ff (`make clock-slew`) | missed, with the base's worst pins (run r33): 1,697 and 2,907 of 22,976 pins at ss, 106 and 1,731 at tt, 29 and 1,191 at ff | `make clock-slew`, `signoff/pending` |
+| static IR | 3% per rail, SRAMs at 4 mW | 0.317% (5.71 mV worst), fed at the met5 strap ends on the die edges; an estimate, since the SRAMs' power is the 4 mW figure | 0.317% (5.71 mV); an estimate, as the base's | sign-off, runs r30, r31 and r33 |
+| power | | 125.1 mW at tt on the workload; an estimate (the SRAMs' typical-only views) | 125.0 mW at tt; an estimate | sign-off, runs r30, r31 and r33 |
+| scan | full scan, eight chains | 15,082 flops; `make scan-sim` passes on the final database (2,177 shifts, 17,424 checks) | 15,107 flops; `make scan-sim` passes (2,192 shifts, 17,544 checks) | runs/r30, runs/r33 |
+| coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | sign-off, runs r30, r31 and r33 |
+| mutants | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 (90% and 90%); survivors 10, 27, 28 and control 92 and 98 (see Open) | 27 of 30 and 19 of 20 (90% and 95%); survivors 10, 28, 29 and control 99, the same faults as the base's 10, 27, 28 and 98; 20 and control 92 proven equivalent (run r33, as r31) | sign-off, runs r30, r31 and r33 |
 
 Timing that involves the SRAMs rests on the kit's typical-only view, derated by
 10%, so those slacks are estimates.
@@ -80,7 +75,7 @@ Release 1.0 is commit `8c2cb06`, made by run r20 (`make -k -j3 signoff
 THREADS=11` from a clean clone of `b42b632`). It holds both revisions of the
 RTL before the functional repairs, each SIGNOFF OPEN with only the die area
 goal open, and `signoff run --release` fails on that goal alone in both. Its
-figures are in runs/r20. The present RTL's layout is runs r30 and r31 above,
+figures are in runs/r20. The present RTL's layout is runs r30, r31 and r33 above,
 new runs of both revisions from the flow, so no ECO or metal-change script was
 written for release 1.0's databases and none is kept for them.
 
@@ -179,7 +174,7 @@ the trace match and reviewed (row G of the design review), full scan with eight
 chains checked by our own shift simulation on the final database, the
 four-state simulation, the constraints of both modes, and a flow that rebuilds
 both revisions from a clean checkout to their GDS, sign-off and hand-off views
-(runs r20, r30 and r31). On runs r30 and r31 the base's sign-off closes setup and hold at every corner in both
+(runs r20, r30, r31 and r33). On runs r30 and r31 (and in sign-off on run r33's base, with the same figures) the base's sign-off closes setup and hold at every corner in both
 modes, the electrical limits, DRC, LVS, antennas, IR drop and the tree's clock
 pin slew at tt, and the SRAM address and mask pins meet 0.08 ns at every corner
 and mode. The repair stage repairs the routed database in three incremental
@@ -191,46 +186,44 @@ cells' padding before fill (runs/r28).
 The live-view revision (`eco/`, `signoff/dbf_eco.toml`) is built by its RTL and
 bench patches and the ECO on the base's final database. The ECO's edit list
 comes from the cones of the two synthesized netlists, mapped again for area and
-proven equal (215 gates and 25 registers in run r31). The scheduler now lies
-207 um from the ECO room that the floorplan keeps, so the new cells are dealt
-over a square of twice the room's side centred where they are wanted, in
-columns by their order in x and each by its order in y. Since `3bc58b0` the
-gates that lead into the base's logic without a register between, and their
-fan-in back to a register (31 gates), stay where they are wanted instead; no
-finished layout has that placement yet (runs/r32). The changed nets are
-sized, not buffered, at placement, routed again among the base's wires, and
-the base's last repair round finishes the database. In run r31 its sign-off
-meets the ECO budget (243 added, 146 moved), the frozen items, hold, the
-electrical limits, DRC, LVS, antennas and the SRAM pin limit, and its pin
-order equals the base's.
+proven equal (215 gates and 25 registers in runs r31 to r33). The scheduler
+lies 207 um from the ECO room that the floorplan keeps. The gates that lead
+into the base's logic without a register between, and their fan-in back to a
+register (31 gates in run r33), stay where they are wanted; the rest of the
+new cells are dealt over a square of twice the room's side centred where they
+are wanted, in columns by their order in x and each by its order in y. The
+changed nets are sized, not buffered, at placement, routed again among the
+base's wires, and the base's last repair round finishes the database. In run
+r33 its sign-off meets the ECO budget (249 added, 118 moved), the frozen
+items, hold, the electrical limits, DRC, LVS and antennas, and its pin order
+equals the base's.
 
 Open, with figures in `signoff/pending` and the run records:
 
-- The live-view revision misses setup at ss by 1.857 ns in sign-off (278 of
-  30,641 endpoints, -219.7 ns in all), so it does not meet 80 MHz as laid out
-  in run r31. The worst path runs from `sched.open[1]` through the base's
-  grant logic (a `clkinv_1` and a `nand2_1` into 0.03 to 0.09 pF) and six
-  gates of the edit list to `next_row[15]`. The ECO routes the changed nets
-  among the base's wires much longer than their pins' spread (`rows_ready[0]`:
-  0.211 pF for pins 270 um apart), which read -4.457 ns before the last repair
-  round; that round sizes gates only and stopped at -1.899 ns. The repair at
-  placement buffers nothing, because the edit list alone is 238 of the 250
-  cells. No further repair of the routed revision has been run. Run r30's room
-  placement read -0.980 ns on the flow's extraction and missed the budget
-  (491 cells by the script's count); placing the cells where wanted stuck the
-  router's count near 1,300 markers and was stopped before the database was
-  checked (runs/r31). The patched RTL itself costs little: on the two
-  synthesized netlists with no wires the worst path into `next_row` reads
-  +4.775 ns in the base and +4.617 ns in the revision (runs/r32), so the miss
-  lies in the ECO's placement and wires. Leaving the 31 gates of the grant
-  path's cone where wanted shortened the changed nets' global route by 2%
-  (39 overflows against 26) on r32's routed base, and in detailed routing the
-  router's count there stayed at 1,491 from its fifteenth pass, and the
-  database held none of them; its routed timing was not read (runs/r32).
-- The ECO script counts 35 antenna diodes (18 nets) that sign-off does not
-  count as added cells. `repair_antennas -jumper_only` in their place added no
-  cell, but the route after it changed nothing by the router's count, and the
-  trial was stopped before its next antenna check (trial N, runs/r31).
+- The live-view revision misses setup at ss by 1.327 ns in sign-off (35 of
+  30,641 endpoints, -36.44 ns in all), so it does not meet 80 MHz as laid out
+  in run r33. The worst path runs from `sched.open[1]` through the base's
+  grant logic (`clkinv_1` into 0.03 pF and `a31oi_4` into 0.09 pF, which the
+  last round did not size) and six gates of the edit list to `next_row[15]`.
+  The ECO routes the changed nets among the base's wires several times longer
+  than their pins' spread, the critical cone's own nets too (`eco_net_98`:
+  0.098 pF for 118 um of half-perimeter); before the last repair round setup
+  read -5.603 ns, led by the register file's new priority registers, which sit
+  on a `cfg_clk` leaf 170 to 207 um from their loads (0.188 pF on an
+  `sdfrtp_1`). The last round sizes gates only (227 for setup); a second such
+  round, tried in a copy of the folder, stopped in its first iteration with
+  RSZ-0074 on a global route that missed pins (runs/r33). The repair at
+  placement buffers nothing, because the edit list alone is 239 of the 250
+  cells, and sign-off counts 249. The patched RTL itself costs little: on the
+  two synthesized netlists with no wires the worst path into `next_row` reads
+  +4.775 ns in the base and +4.617 ns in the revision (runs/r32). Run r31,
+  with every new cell dealt over the square (`ECO_CRITICAL=0`), missed by
+  1.857 ns (278 endpoints, -219.7 ns).
+- The ECO script counts 48 antenna diodes that sign-off does not count as
+  added cells. `repair_antennas -jumper_only` in their place added no cell in
+  a trial of run r31, but the route after it changed nothing by the router's
+  count, and the trial was stopped before its next antenna check (trial N,
+  runs/r31).
 - The design is not at the specified 48% utilization. At 48% global routing
   overflowed with three arrangements of the banks and with a netlist of 26%
   fewer cells (runs r05 to r07). Two rows of four banks along the long edges
@@ -259,7 +252,7 @@ Open, with figures in `signoff/pending` and the run records:
   routes, run r25); a fix has been described in the integration notes and not
   run.
 - Mutants that survive while the bars are met (the base in runs r30 and r31:
-  27 of 30 and 18 of 20; the revision in r31, where the same faults are
+  27 of 30 and 18 of 20; the revision in r31 and r33, where the same faults are
   numbered 10, 28, 29 and control 99: 27 of 30 and 19 of 20): `par_word_valid` without its reset (10), bit 7 of `dp3` in
   `dp_margin` (27), the `la_ready` bank count (28), and control mutants 92
   (`above_loaded` set at every slot start) and 98 (`row_stream` loaded on every
