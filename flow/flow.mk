@@ -38,7 +38,7 @@ synth: views
 
 floorplan: synth
 	@$(STAGE) $(BUILD_DIR)/floorplan.odb flow/floorplan.tcl flow/scan.tcl flow/macros.tcl flow/pins.tcl \
-	    flow/blockages.tcl $(FLOW_COMMON) constraints/func.sdc $(BUILD_DIR)/synth.v -- "$(SETTINGS)" -- \
+	    flow/blockages.tcl $(FLOW_COMMON) constraints/func.sdc $(BUILD_DIR)/synth.v $(BUILD_DIR)/views -- "$(SETTINGS)" -- \
 	    $(OPENROAD) -log $(BUILD_DIR)/floorplan.log flow/floorplan.tcl
 
 pdn: floorplan
@@ -100,7 +100,7 @@ KIT_REF ?= $(PDK_ROOT)/sky130A/libs.ref
 SRAM_MASTERS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 STREAM_ARGS = --map $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map \
 	--lef $(KIT_REF)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
-	--lef $(KIT_REF)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
+	--lef $(BUILD_DIR)/views/sky130_fd_sc_hd.lef \
 	$(foreach master,$(SRAM_MASTERS),--lef $(BUILD_DIR)/views/$(master).lef) \
 	--layout $(KIT_REF)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
 	$(foreach master,$(SRAM_MASTERS),--layout $(KIT_REF)/sky130_sram_macros/gds/$(master).gds)

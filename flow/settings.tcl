@@ -8,11 +8,13 @@ set top dbf_top
 # kit
 set kit_ref $::env(PDK_ROOT)/sky130A/libs.ref
 set tech_lef $kit_ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
-set cell_lef $kit_ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+set views_dir $build_dir/views
+# The flow's copy of the cell LEF (flow/views.tcl): the antenna diode without a gate area
+set cell_lef $views_dir/sky130_fd_sc_hd.lef
+set antenna_diode sky130_fd_sc_hd__diode_2
 set slow_lib $kit_ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 set fast_lib $kit_ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 set sram_masters {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
-set views_dir $build_dir/views
 # SRAM address and mask pin limit in ns, derived in the constraints
 set sram_pin_slew 0.080
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1

@@ -1,7 +1,30 @@
-# Run-time copies of the SRAM views for the flow
+# Run-time copies of the cell and SRAM views for the flow
 
 source flow/settings.tcl
 file mkdir $views_dir
+
+# The kit's cell LEF gives the antenna diode's pin a gate area as large as its diffusion.
+# The antenna check then adds each diode to the gate area of the net, so that a diode
+# lowers the ratio it should only allow more for, and a long wire into a small gate
+# passes with a few diodes while the layout breaks the rule. A diode has no gate: the
+# copy drops that one statement and keeps the diffusion area.
+set source [open $kit_ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef]
+set target [open $cell_lef w]
+set macro ""
+set pin ""
+set dropped 0
+while {[gets $source line] >= 0} {
+    if {[regexp {^MACRO (\S+)} $line -> macro]} { set pin "" }
+    regexp {^\s+PIN (\S+)} $line -> pin
+    if {$macro eq $antenna_diode && $pin eq "DIODE" && [regexp {^\s*ANTENNAGATEAREA } $line]} {
+        incr dropped
+        continue
+    }
+    puts $target $line
+}
+close $source
+close $target
+if {$dropped != 1} { error "views: $dropped gate areas dropped from $antenna_diode, not 1" }
 
 foreach master $sram_masters {
     # Inputs get a gate area, because the kit's LEF has none and the antenna check
