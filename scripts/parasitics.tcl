@@ -27,7 +27,31 @@ if {[info exists ::env(SPEF)]} {
     }
     define_process_corner -ext_model_index 0 $corner
     extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$extraction.calibre
-    if {[info exists ::env(SPEF_OUT)]} { write_spef $::env(SPEF_OUT) }
+
+    # The extraction stays in the database until it is read back as SPEF.
+    if {[info exists ::env(SPEF_OUT)]} {
+        write_spef $::env(SPEF_OUT)
+        read_spef $::env(SPEF_OUT)
+    } else {
+        set spef [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] parasitics_[pid].spef]
+        write_spef $spef
+        read_spef $spef
+        file delete $spef
+    }
     set source "extraction ($extraction)"
+}
+
+# every clock net carries wire capacitance
+set bare_clock_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getITermCount] + [$net getBTermCount] < 2} continue
+    set sta_net [sta::find_net [$net getName]]
+    if {$sta_net eq "NULL" || [$sta_net wire_capacitance [sta::cmd_scene] max] <= 0} {
+        lappend bare_clock_nets [$net getName]
+    }
+}
+if {[llength $bare_clock_nets]} {
+    error "$check_name: [llength $bare_clock_nets] clock nets have no wire capacitance from $source\
+        ([lrange $bare_clock_nets 0 4])"
 }
 
