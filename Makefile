@@ -80,6 +80,7 @@ ci-own:
 -include tests/scan/scan.mk
 -include tests/xprop/xprop.mk
 -include tests/lanes/lanes.mk
+-include tests/antenna/antenna.mk
 -include eco/eco.mk
 
 # layout picture of the placed (or a named) database, fill cells left out so that the
