@@ -6,6 +6,7 @@ import multiprocessing.connection
 import os
 import pickle
 import re
+import subprocess
 import sys
 import tempfile
 import time
@@ -34,6 +35,7 @@ DRAWING = {
 }
 PIN_DATATYPE = 16
 PIN_LAYERS = ["li1", "met1", "met2", "met3", "met4", "met5"]
+LABEL_DATATYPES = [5, 16]
 
 # Conductors in process order. Each judged layer is checked on the stack up to and
 # including it, with the pieces as they stand when that layer is etched.
@@ -43,6 +45,10 @@ CUTS = {"mcon", "via", "via2", "via3", "via4"}
 
 
 class CheckError(Exception):
+    pass
+
+
+class Design:
     pass
 
 
@@ -177,38 +183,44 @@ def routing_markers(layout, top, indexes, kit_pattern):
 # Every judged layer needs its own extraction of the stack below it. One extraction
 # runs on one core, so the layers are shared out over THREADS processes forked from
 # the loaded layout, the largest stacks first.
-def measure_all(layout, top, indexes, markers, rules, work_folder, log):
+def measure_all(design, rules, work_folder, log):
     waiting = list(reversed(JUDGED))
     running = {}
     summaries = {}
     context = multiprocessing.get_context("fork")
-    while waiting or running:
-        while waiting and len(running) < THREADS:
-            name = waiting.pop(0)
-            result_path = os.path.join(work_folder, name + ".pickle")
-            worker = context.Process(target=measure_worker,
-                                     args=(layout, top, indexes, markers, rules[name], name, result_path))
-            worker.start()
-            running[worker.sentinel] = (worker, name, result_path)
+    try:
+        while waiting or running:
+            while waiting and len(running) < THREADS:
+                name = waiting.pop(0)
+                result_path = os.path.join(work_folder, name + ".pickle")
+                worker = context.Process(target=measure_worker, args=(design, rules[name], name, result_path))
+                worker.start()
+                running[worker.sentinel] = (worker, name, result_path)
 
-        for sentinel in multiprocessing.connection.wait(list(running)):
-            worker, name, result_path = running.pop(sentinel)
+            for sentinel in multiprocessing.connection.wait(list(running)):
+                worker, name, result_path = running.pop(sentinel)
+                worker.join()
+                if worker.exitcode != 0 or not os.path.isfile(result_path):
+                    raise CheckError(f"the {name} stage stopped with exit code {worker.exitcode}")
+                with open(result_path, "rb") as result:
+                    summary = pickle.load(result)
+                if "error" in summary:
+                    raise CheckError(f"the {name} stage failed: {summary['error']}")
+                summaries[name] = summary
+                log(f"{name}: {summary['seconds']:.0f} s")
+
+    # A failed stage stops the others, which would otherwise run on for minutes.
+    finally:
+        for worker, _, _ in running.values():
+            worker.terminate()
             worker.join()
-            if worker.exitcode != 0 or not os.path.isfile(result_path):
-                raise CheckError(f"the {name} stage stopped with exit code {worker.exitcode}")
-            with open(result_path, "rb") as result:
-                summary = pickle.load(result)
-            if "error" in summary:
-                raise CheckError(f"the {name} stage failed: {summary['error']}")
-            summaries[name] = summary
-            log(f"{name}: {summary['seconds']:.0f} s")
     return summaries
 
 
-def measure_worker(layout, top, indexes, markers, rule, name, result_path):
+def measure_worker(design, rule, name, result_path):
     start = time.time()
     try:
-        pieces = measure(layout, top, indexes, markers, rule, name)
+        pieces = measure(design, rule, name)
         summary = summarize(pieces)
     except Exception as error:
         traceback.print_exc()
@@ -218,13 +230,14 @@ def measure_worker(layout, top, indexes, markers, rule, name, result_path):
         pickle.dump(summary, result)
 
 
-def measure(layout, top, indexes, markers, rule, name):
-    netter = db.LayoutToNetlist(db.RecursiveShapeIterator(layout, top, []))
+def measure(design, rule, name):
+    layout = design.layout
+    netter = db.LayoutToNetlist(db.RecursiveShapeIterator(layout, design.top, []))
     netter.threads = 1
 
     stack = STACK[:STACK.index(name) + 1]
-    regions = {layer: netter.make_layer(indexes[layer], layer) for layer in stack}
-    diffusion = netter.make_layer(indexes["diff"], "diff")
+    regions = {layer: netter.make_layer(design.indexes[layer], layer) for layer in stack}
+    diffusion = netter.make_layer(design.indexes["diff"], "diff")
     gate = regions["poly"] & diffusion
     source_drain = diffusion - regions["poly"]
     netter.register(gate, "gate")
@@ -241,10 +254,19 @@ def measure(layout, top, indexes, markers, rule, name):
 
     routing = {}
     for layer in stack:
-        if layer in markers:
-            routing[layer] = netter.make_layer(markers[layer], "routing_" + layer)
+        if layer in design.markers:
+            routing[layer] = netter.make_layer(design.markers[layer], "routing_" + layer)
             netter.connect(routing[layer])
             netter.connect(routing[layer], regions[layer])
+
+    # Labels name the cells' pins for the report.
+    for layer in stack:
+        if layer not in PIN_LAYERS:
+            continue
+        for datatype in LABEL_DATATYPES:
+            index = layout.find_layer(DRAWING[layer][0], datatype)
+            if index is not None:
+                netter.connect(regions[layer], netter.make_text_layer(index, f"{layer}_label_{datatype}"))
 
     netter.extract_netlist()
 
@@ -278,6 +300,7 @@ def measure(layout, top, indexes, markers, rule, name):
                 continue
             centre = shape.dbbox().center()
             pieces[key] = {
+                "net": values["net"],
                 "layer": name,
                 "judged": in_top and values["routing"] > 0,
                 "cell": cell.name,
@@ -288,7 +311,28 @@ def measure(layout, top, indexes, markers, rule, name):
                 "x": centre.x,
                 "y": centre.y,
             }
+
+    judged = [piece for piece in pieces.values() if piece["judged"]]
+    for piece in sorted(judged, key=margin, reverse=True)[:WORST_COUNT]:
+        piece["pin"] = gate_pin(netter, piece, design.kit_pattern)
     return list(pieces.values())
+
+
+# The kit cell or macro placed over the gate, and its pin on the piece
+def gate_pin(netter, piece, kit_pattern):
+    layout = netter.internal_layout()
+    circuit = netter.netlist().circuit_by_cell_index(netter.internal_top_cell().cell_index())
+    net = circuit.net_by_cluster_id(piece["net"])
+    point = db.DPoint(piece["x"], piece["y"])
+    for reference in net.each_subcircuit_pin():
+        subcircuit = reference.subcircuit()
+        cell = subcircuit.circuit_ref()
+        if not kit_pattern.search(cell.name):
+            continue
+        if layout.cell(cell.cell_index).dbbox().transformed(subcircuit.trans).contains(point):
+            inner = cell.net_for_pin(reference.pin())
+            return cell.name.split("$")[0], inner.name if inner is not None and inner.name else "?"
+    return None
 
 
 def margin(piece):
@@ -308,9 +352,75 @@ def summarize(pieces):
     }
 
 
+# ODB names
+
+ODB_LOOKUP = """
+read_db $::env(ODB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set points [open $::env(POINTS)]
+while {[gets $points line] >= 0} {
+    lassign $line rank x y master pin
+    lappend wanted($master) [list $rank [expr {round($x * $dbu)}] [expr {round($y * $dbu)}] $pin]
+}
+close $points
+
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![info exists wanted($master)]} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach point $wanted($master) {
+        lassign $point rank x y pin
+        if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} {
+            continue
+        }
+        set net -
+        set iterm [$inst findITerm $pin]
+        if {$iterm != "NULL" && [$iterm getNet] != "NULL"} {
+            set net [[$iterm getNet] getName]
+        }
+        puts "name $rank [$inst getName]/$pin $net"
+    }
+}
+"""
+
+
+# The instance and net over each of the worst pieces, by the gate's cell and pin. A
+# lookup that fails leaves a note and does not change the verdict.
+def odb_names(odb_path, summaries, work_folder):
+    worst = [piece for summary in summaries.values() for piece in summary["worst"]]
+    worst = sorted(worst, key=margin, reverse=True)[:WORST_COUNT]
+    points_path = os.path.join(work_folder, "points.txt")
+    script_path = os.path.join(work_folder, "names.tcl")
+    with open(points_path, "w") as points:
+        for rank, piece in enumerate(worst, 1):
+            if piece.get("pin"):
+                points.write(f"{rank} {piece['x']} {piece['y']} {piece['pin'][0]} {{{piece['pin'][1]}}}\n")
+    with open(script_path, "w") as script:
+        script.write(ODB_LOOKUP)
+
+    environment = dict(os.environ, ODB=odb_path, POINTS=points_path)
+    command = ["openroad", "-exit", "-no_init", "-threads", "1", script_path]
+    try:
+        run = subprocess.run(command, env=environment, capture_output=True, text=True, timeout=1800)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        return {"note": f"No names from {odb_path}: {error}"}
+
+    names = {}
+    for line in run.stdout.splitlines():
+        words = line.split()
+        if len(words) == 4 and words[0] == "name":
+            names[int(words[1])] = f"{words[2]} ({words[3]})"
+    if run.returncode != 0 or not names:
+        names["note"] = f"No names from {odb_path} (openroad exit {run.returncode})."
+    return names
+
+
 # Report
 
-def write_report(path, header, summaries, failure):
+def write_report(path, header, summaries, names, failure):
     lines = [header, ""]
     if summaries:
         lines.append(f"{'layer':<7}{'judged':>9}{'over':>7}{'worst ratio':>13}{'limit':>9}"
@@ -340,11 +450,18 @@ def write_report(path, header, summaries, failure):
         worst = sorted(worst, key=margin, reverse=True)[:WORST_COUNT]
         lines.append(f"worst {len(worst)} judged pieces by ratio over limit")
         lines.append(f"{'rank':>4}  {'layer':<6}{'ratio':>10}{'limit':>10}{'gate um2':>11}{'diff um2':>11}"
-                     f"{'x um':>11}{'y um':>11}")
+                     f"{'x um':>11}{'y um':>11}  gate pin")
         for rank, piece in enumerate(worst, 1):
+            pin = "/".join(piece["pin"]) if piece.get("pin") else "-"
+            if rank in names:
+                pin = names[rank]
             lines.append(f"{rank:>4}  {piece['layer']:<6}{piece['ratio']:>10.1f}{piece['limit']:>10.1f}"
-                         f"{piece['gate']:>11.4f}{piece['diffusion']:>11.4f}{piece['x']:>11.3f}{piece['y']:>11.3f}")
+                         f"{piece['gate']:>11.4f}{piece['diffusion']:>11.4f}{piece['x']:>11.3f}{piece['y']:>11.3f}"
+                         f"  {pin}")
         lines.append("")
+        if names.get("note"):
+            lines.append(names["note"])
+            lines.append("")
 
     if failure is None and judged == 0:
         failure = "no judged piece, so nothing was checked"
@@ -377,6 +494,7 @@ def main():
     parser.add_argument("--lef", default=default_lef)
     parser.add_argument("--kit-cells", default="^sky130_",
                         help="pattern of the kit's cell and macro names among the top cell's children")
+    parser.add_argument("--odb", help="database of the same layout, to name the instance and net of the worst pieces")
     args = parser.parse_args()
 
     start = time.time()
@@ -388,23 +506,28 @@ def main():
               f"the routing reaches are judged, and those wholly inside a kit cell or macro are counted "
               f"once per cell as information.")
     summaries = {}
+    names = {}
     failure = None
     try:
         rules = read_rules(args.lef)
-        layout, top = load_layout(args.gds, args.top)
-        header = header.replace(args.gds, f"{args.gds} (top {top.name})", 1)
+        design = Design()
+        design.layout, design.top = load_layout(args.gds, args.top)
+        header = header.replace(args.gds, f"{args.gds} (top {design.top.name})", 1)
         log(f"read {args.gds}")
-        indexes = drawing_layers(layout, top)
-        markers, kit_count = routing_markers(layout, top, indexes, re.compile(args.kit_cells))
-        log(f"{kit_count} kit cells under {top.name}")
+        design.indexes = drawing_layers(design.layout, design.top)
+        design.kit_pattern = re.compile(args.kit_cells)
+        design.markers, kit_count = routing_markers(design.layout, design.top, design.indexes, design.kit_pattern)
+        log(f"{kit_count} kit cells under {design.top.name}")
         with tempfile.TemporaryDirectory(prefix="gds_antenna.") as work_folder:
-            summaries = measure_all(layout, top, indexes, markers, rules, work_folder, log)
+            summaries = measure_all(design, rules, work_folder, log)
+            if args.odb:
+                names = odb_names(args.odb, summaries, work_folder)
     except CheckError as error:
         failure = str(error)
     except Exception as error:
         traceback.print_exc()
         failure = f"the check stopped: {error}"
-    sys.exit(write_report(args.report, header, summaries, failure))
+    sys.exit(write_report(args.report, header, summaries, names, failure))
 
 
 if __name__ == "__main__":

@@ -3,11 +3,15 @@
 GDS ?= $(BUILD_DIR)/final.gds
 ANTENNA_CASES = $(BUILD_DIR)/gds_antenna_cases
 
+# The worst pieces are named from the database only when it belongs to the GDS.
+ANTENNA_ODB ?= $(if $(filter $(BUILD_DIR)/final.gds,$(GDS)),$(wildcard $(BUILD_DIR)/final.odb))
+
 .PHONY: gds-antenna gds-antenna-selftest
 
 gds-antenna:
 	@mkdir -p $(BUILD_DIR)
-	$(PYTHON_EXE) scripts/gds_antenna.py $(GDS) --report $(BUILD_DIR)/gds_antenna.rpt
+	$(PYTHON_EXE) scripts/gds_antenna.py $(GDS) --report $(BUILD_DIR)/gds_antenna.rpt \
+	    $(if $(ANTENNA_ODB),--odb $(ANTENNA_ODB))
 
 # Each case must give its verdict, its worst judged piece and its count of kit pieces
 # over the limit. The exit code must match the verdict, so that a crash never reads as
