@@ -42,10 +42,10 @@ class Case:
 
     # One nmos gate of 0.15 x 0.5 um (0.075 um2) with its poly contact and an li1 pad
     # at (0.22 0.66 0.48 0.93). Its source and drain are left floating.
-    def gate_cell(self, name="sky130_case__nmos"):
-        if name in self.cells:
-            return self.cells[name]
-        cell = self.layout.create_cell(name)
+    def gate_cell(self):
+        if "gate" in self.cells:
+            return self.cells["gate"]
+        cell = self.layout.create_cell("sky130_case__nmos")
         self.box(cell, "diff", 0, 0, 0.70, 0.50)
         self.box(cell, "poly", 0.275, -0.13, 0.425, 0.63)
         self.box(cell, "poly", 0.185, 0.63, 0.515, 0.96)
@@ -53,7 +53,7 @@ class Case:
         self.box(cell, "li1", 0.22, 0.66, 0.48, 0.93)
         self.box(cell, "li1_pin", 0.22, 0.66, 0.48, 0.93)
         self.box(cell, "tap", 1.0, 0, 1.4, 0.5)
-        self.cells[name] = cell
+        self.cells["gate"] = cell
         return cell
 
     # 0.63 x 0.69 um of diffusion (0.4347 um2, as in sky130_fd_sc_hd__diode_2) with an
