@@ -49,6 +49,7 @@ signoff-base: cases-big gds
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) clock-slew ODB=$(BUILD_DIR)/final.odb || status=1; \
 	$(MAKE) sram-slew ODB=$(BUILD_DIR)/final.odb || status=1; \
+	$(MAKE) gds-antenna || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) trace-match || status=1; \
 	exit $$status
@@ -74,6 +75,7 @@ ci-own:
 	$(MAKE) xprop-selftest
 	$(MAKE) trace-selftest
 	$(MAKE) npc-selftest
+	$(MAKE) gds-antenna-selftest
 
 -include flow/flow.mk
 -include tests/trace/trace.mk

@@ -98,6 +98,7 @@ eco-signoff: eco-gds
 	$(MAKE) scan-sim SCAN_ODB=$(ECO_BUILD)/final.odb SCAN_DIR=$(ECO_BUILD)/scan SCAN_SPREAD=$(ECO_SCAN_SPREAD) || status=1; \
 	$(MAKE) clock-slew BUILD_DIR=$(ECO_BUILD) ODB=$(ECO_BUILD)/final.odb || status=1; \
 	$(MAKE) sram-slew BUILD_DIR=$(ECO_BUILD) ODB=$(ECO_BUILD)/final.odb || status=1; \
+	$(MAKE) gds-antenna BUILD_DIR=$(ECO_BUILD) || status=1; \
 	exit $$status
 
 signoff: eco-signoff eco-handoff
