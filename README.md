@@ -98,7 +98,7 @@ through global placement with `signoff run --early`, the scan shift simulation
 and the floorplan check on the placed database; and the four-state simulation,
 the bench's stall and workload runs at 6 and 12 SAO lanes (`make lanes-bench`)
 and the self-tests of our own checks (four-state run, trace match, npc.2 pair
-judge). Global placement alone takes 19 to 25 minutes of that on its four
+judge, GDS antenna check). Global placement alone takes 19 to 25 minutes of that on its four
 threads (its result follows the thread count), so the 20-minute aim is not
 met; the time measured is under Open.
 
@@ -122,6 +122,8 @@ met; the time measured is under Open.
 | `make clock-report` | insertion delay and skew of both clocks at ss, tt and ff |
 | `make clock-slew` | the transition at every pin of both clock trees (buffers, gates, registers, SRAMs, ports) at ss, tt and ff in both modes against the 150 ps of the constraints' clock path limit, on the extracted final database (`ODB=...`, or `ESTIMATE=placement` or `global` for one not routed); it fails where a pin is over, and where it cannot extract or read a file |
 | `make sram-slew` | the transition at the address and mask pins of the nine SRAMs (196 pins) at ss, tt and ff in both modes against the 0.08 ns that the flow's copies of the SRAM views carry, on the same parasitics as `make clock-slew`; it fails where a pin is over |
+| `make gds-antenna` | the antenna ratios of the final GDS (`GDS=...`) by the technology LEF's OXIDE1 rules, each layer on the connections up to it, with the metal and gates inside the cells and SRAM macros; a piece that the routing reaches is judged, one wholly inside a kit cell or macro is counted only; it fails where a judged piece is over its limit, and where it cannot read a file or layer or finds nothing to judge |
+| `make gds-antenna-selftest` | ten small layouts, written at test time by `tests/cases/antenna/make_cases.py`, each held to its verdict and worst piece (`tests/cases/antenna/expected.txt`) |
 | `make scan-sim` | the scan shift simulation of a placed or routed database (`SCAN_ODB=...`) |
 | `make xprop` | the four-state simulation of the RTL in Icarus |
 | `make check-floorplan` | the project's floorplan and scan target check on the placed database |
