@@ -339,3 +339,13 @@ that involves a macro is an estimate.
      - 0 in sign-off, both revisions
      - 918,060 base, 921,576 revision, in sign-off
      - r33-revision-critical-cone.rst
+   * - r34
+     - the present RTL; the flow with the antenna mend and the slew checks' parasitics
+     - base only, 14 threads: detailed route with its antenna rounds, then stopped in the repair stage; no final database or sign-off
+     - -0.641 routed, extracted (r30: -0.473), before the repair stage
+     - -16.06 routed
+     - +0.095 (ss), -0.011 (ff) routed, extracted
+     - 0 (37.37%)
+     - 0 after the detailed route; ``check_antennas`` 34 nets, ``make gds-antenna`` 37 pieces over on the routed GDS
+     - 981,966 routed (flow's report)
+     - r34-antenna-mend.rst

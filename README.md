@@ -11,28 +11,40 @@ SRAM macros, an AXI4-Lite register file on a 40 MHz configuration clock, and ful
 
 The design is **not signed off**, and not at the specified 48% utilization.
 Its layout is routed clean on an outline sized for 30% utilization, because no
-arrangement at the specified 48% routed. The live-view revision misses setup
-at 80 MHz.
+arrangement at the specified 48% routed. The last finished layout breaks the
+kit's antenna rule, and its live-view revision misses setup at 80 MHz.
 
-Run r33 is the layout of the present RTL: `make -k -j2 eco-signoff
-eco-handoff THREADS=10` from a clean clone of `e23898e`, with `build/` linked
-to an empty folder. It built the base, which gave run r30's figures at every
-stage and the same layout picture and sign-off figures, and laid out the
-live-view revision as an ECO on that base's final database, with the gates of
-the grant path's cone left where they are wanted (`3bc58b0`). The last
-finished layout of the revision is r33's, of `e23898e` (runs/r33).
+The last finished layout of both revisions is run r33's, of `e23898e`: `make
+-k -j2 eco-signoff eco-handoff THREADS=10` from a clean clone, with `build/`
+linked to an empty folder, which built the base and laid out the live-view
+revision as an ECO on the base's final database (runs/r33). Its flow predates
+the antenna mend of `ea527b4` and the slew checks' parasitics of `5396a28`, so
+the committed flow no longer builds those databases, and no build folder of
+r33 is left:
 
-- The base: **SIGNOFF OPEN**, 28 groups passed, open only the die area goal
-  (`signoff run signoff/dbf.toml --record`, runs r30, r31 and r33).
-- The live-view revision, built as a functional ECO on the base's final
-  database: **SIGNOFF OPEN** in run r33 (`signoff run signoff/dbf_eco.toml`),
-  28 groups passed, open `slack` and `goals`. Setup at ss misses by 1.327 ns
-  (`dbf_eco:slack`), so the revision does not run at 80 MHz. The ECO budget is
-  met (249 cells added, at most 250; 118 moved, at most 360); the die area is
-  open as in the base.
+- The base: **SIGNOFF OPEN** in sign-off of runs r30, r31 and r33, open only
+  the die area goal. Its GDS breaks the kit's antenna rule on at least 181
+  nets, measured with the metal and gates inside the macros and a driver or
+  diode counted only from the metal that joins it, where sign-off's `antenna`
+  check passed.
+- The live-view revision: **SIGNOFF OPEN** in run r33 (`signoff run
+  signoff/dbf_eco.toml`), 28 groups passed, open `slack` and `goals`. Setup at
+  ss misses by 1.327 ns (`dbf_eco:slack`), so the revision does not run at
+  80 MHz. The ECO budget was met (249 cells added, at most 250; 118 moved, at
+  most 360). Its GDS, built on r33's base, was not measured for antennas.
+
+Run r34 laid the base out again with the present flow (`make -k gds
+THREADS=14` from a clean clone of `b4831a8`): the run-time copy of the cell
+LEF without the antenna diode's gate area, read from the floorplan on, SRAM
+LEF copies with a gate area of 0.06 on each input, and slew checks that read
+the extracted parasitics back. It did not reach its final database: it stopped
+in the repair stage's second round, so it has no GDS or sign-off, and the
+revision was not laid out on it. Its routed database, before the repair stage,
+still breaks the antenna rule: `make gds-antenna` fails on its GDS with 37
+pieces over their limits, and the router's own check finds 34 nets (runs/r34).
 
 The base's figures below come from runs r30, r31 and r33 (the same figures),
-the revision's from run r33.
+the revision's from run r33, except where a row names run r34.
 
 | target | specification | base revision | live-view revision | source |
 |---|---|---|---|---|
@@ -47,11 +59,11 @@ the revision's from run r33.
 | ECO: frozen items | the base's clock tree, pins, pin order and outline | | met: sign-off's `frozen` passes; the hand-off pin order equals the base's | sign-off, runs/r33 |
 | outline | 48% utilization at 1.6:1 | missed: die sized for 30% at 1.59:1 (5.83 mm2 in sign-off); 26.34% placed (`make check-floorplan`) | the base's outline, a frozen item (5.83 mm2 in sign-off) | runs/r30, runs/r31 |
 | routing | met1 to met5, clean | global routing 0 overflows; detailed route clean in 13 passes, and every incremental route of the repair rounds clean in the database; sign-off's routing, DRC (0) and LVS pass | 526 changed nets routed again, clean in the database; sign-off's routing, DRC (0) and LVS pass | runs/r30, runs/r33 |
-| antennas | none | none in sign-off | none in sign-off (48 diodes in the ECO's antenna rounds) | sign-off, runs/r30, runs/r33 |
+| antennas | none | missed: sign-off's `antenna` check passes (runs r30, r31 and r33), but r33's GDS breaks the kit's rule on at least 181 nets, measured with the macros' metal and gates; run r34's routed database, built with the mend, fails `make gds-antenna` with 37 pieces over and `check_antennas` with 34 nets, 8 left after the first repair round (see Known issues) | run r33: sign-off's `antenna` check passes (48 diodes in the ECO's antenna rounds); its base's GDS breaks the kit's rule (see above), and `make gds-antenna` was not run on the revision's GDS | sign-off, runs/r33, runs/r34 |
 | electrical | the Liberty limits at every corner | met: no slew, capacitance or fanout miss at ss, tt or ff in either mode | met, as the base | sign-off, runs/r30, runs/r33 |
-| SRAM address and mask pins | 0.08 ns, in the flow's copies of the SRAM views | met: 196 pins at every corner and mode, worst 59.9 ps at ss in mode func and 74.2 ps in mode shift (`make sram-slew`); an estimate, on the typical-only views | met, with the base's figures (59.9 ps and 74.2 ps at ss); an estimate | `make sram-slew`, runs/r30, runs/r33 |
+| SRAM address and mask pins | 0.08 ns, in the flow's copies of the SRAM views | met on the final database of runs r30 and r33 in mode shift, whose session read the extracted SPEF: 196 pins, worst 74.2 ps at ss (`make sram-slew`); an estimate, on the typical-only views. Mode func has the same wires; its figure of 59.9 ps was timed without them and is not a measurement | run r33: 74.2 ps at ss in mode shift, an estimate; its figure for mode func (59.9 ps) was timed without the extracted wires and is not a measurement, and the check with the parasitics read back was not run on r33's databases | `make sram-slew`, runs/r33, runs/r34 |
 | clocks | trees from clk and cfg_clk, SRAMs balanced to the registers, clock pin slew 150 ps at tt | met in sign-off: clock pin slew 104.96 ps at tt; port register skew 0.264 ns at ss against 0.5 ns | met in sign-off: clock pin slew 116.7 ps at tt; port register skew 0.263 ns | sign-off, runs/r30, runs/r33 |
-| clock path limit | 150 ps at every clock pin (`set_max_transition -clock_path`) | missed: 1,697 of 22,951 clock pins over 150 ps at ss in mode func (worst 311.7 ps) and 2,831 in mode shift (worst 975.5 ps); 106 and 1,731 at tt, 29 and 1,188 at ff (`make clock-slew`) | missed, with the base's worst pins (run r33): 1,697 and 2,907 of 22,976 pins at ss, 106 and 1,731 at tt, 29 and 1,191 at ff | `make clock-slew`, `signoff/pending` |
+| clock path limit | 150 ps at every clock pin (`set_max_transition -clock_path`) | missed: on run r34's routed database (the same tree) with the parasitics read back, 2,848 of 22,949 clock pins over 150 ps at ss in both modes (worst 992.2 ps), 1,753 at tt (609.7 ps), 1,183 at ff (424.1 ps); see Known issues | missed: the base's tree; not measured with the parasitics read back | `make clock-slew`, runs/r34 |
 | static IR | 3% per rail, SRAMs at 4 mW | 0.317% (5.71 mV worst), fed at the met5 strap ends on the die edges; an estimate, since the SRAMs' power is the 4 mW figure | 0.317% (5.71 mV); an estimate, as the base's | sign-off, runs r30, r31 and r33 |
 | power | | 125.1 mW at tt on the workload; an estimate (the SRAMs' typical-only views) | 125.0 mW at tt; an estimate | sign-off, runs r30, r31 and r33 |
 | scan | full scan, eight chains | 15,082 flops; `make scan-sim` passes on the final database (2,177 shifts, 17,424 checks) | 15,107 flops; `make scan-sim` passes (2,192 shifts, 17,544 checks) | runs/r30, runs/r33 |
@@ -68,6 +80,55 @@ files from the references to the present RTL, so that both sides carry the same
 scheduler, the flush requests' `flush_again` included. The repairs change
 STATUS in cycles that the trace's case reads, which is why the references need
 them.
+
+## Known issues
+
+Misses that the sign-off command does not show, each by the name of the check
+that finds it, with the figure measured on run r34's final database:
+
+Misses that the sign-off command does not show, each by the name of the check
+that finds it, with the figure measured on run r34's routed database before its
+repair stage (its clock tree is the tree of runs r30 to r33: the same netlist,
+placement and tree stage, with the same figures up to global routing). `make
+clock-slew` extracted it, wrote the SPEF and read it back in mode func, and
+read the same SPEF in mode shift, so both modes give the same figures. The
+first four items also fail in a measurement of r33's base with the limit
+applied to the clock paths (2,656, 1,621, 1,112 and 2,656 pins over, worst
+0.978 ns at ss), which counted two more items of `dbf:electrical` as failing
+without naming them; the last two below are the rest of the six that
+`make clock-slew` measures.
+
+- `dbf:electrical:slew/func/ss_100C_1v60`: 2,848 of 22,949 clock pins over
+  150 ps, worst 992.2 ps at `clkbuf_leaf_6_clk/A` and `clkbuf_leaf_5_clk/A`.
+- `dbf:electrical:slew/func/tt_025C_1v80`: 1,753 pins over, worst 609.7 ps
+  at `clkbuf_leaf_5_clk/A`.
+- `dbf:electrical:slew/func/ff_n40C_1v95`: 1,183 pins over, worst 424.1 ps
+  at `clkbuf_leaf_6_clk/A`.
+- `dbf:electrical:slew/shift/ss_100C_1v60`: 2,848 pins over, worst 992.2 ps,
+  the same pins.
+- `dbf:electrical:slew/shift/tt_025C_1v80`: 1,753 pins over, worst 609.7 ps.
+- `dbf:electrical:slew/shift/ff_n40C_1v95`: 1,183 pins over, worst 424.1 ps.
+
+The worst pins are the inputs of the `clk` tree's upper buffers and of the
+clock gate delay cells that balance the gated subtrees, all on the net of
+`clkbuf_1_1_0_clk` (a `clkbuf_16`), whose 14 input pins, antenna diodes among
+them, span 866 by 645 um; below them the slew carries down the tree, and
+registers read up to 160.2 ps at ss. The tree
+stage builds to the tree builder's own slew target, not to the constraints'
+150 ps, and the tree was not rebuilt. A tree built to the limit (run r26) met
+it at the tree stage but for the two clock ports, at a cost of 2.9 ns of skew
+and -0.920 ns of setup; its scripts are kept as `runs/r26-clock-slew.patch`,
+outside the flow, and apply to the flow of `e106d8a`.
+
+- `make gds-antenna` on run r34's routed database: FAIL, 37 of 1,032,553
+  judged pieces over their limits (26 on met3, 5 on met5, 3 each on met1 and
+  met2). The worst by its ratio over the limit is `_084917_/A` (`net26460`),
+  1,915 on met3 against 400; most of the rest are the inputs of the SRAM read
+  data's bank buffers, whose nets come from a `buf_12` over long met3 and met5
+  wires and already carry up to 33 diodes (`bank_buffer_18128841/A`:
+  13,198 against 7,295 with 27 diodes joined). The router's `check_antennas`
+  finds 34 nets on the same database. The repair stage's rounds took that to
+  8 nets by the end of its first round; the final database was not reached.
 
 ## Release 1.0
 
@@ -176,10 +237,12 @@ the trace match and reviewed (row G of the design review), full scan with eight
 chains checked by our own shift simulation on the final database, the
 four-state simulation, the constraints of both modes, and a flow that rebuilds
 both revisions from a clean checkout to their GDS, sign-off and hand-off views
-(runs r20, r30, r31 and r33). On runs r30 and r31 (and in sign-off on run r33's base, with the same figures) the base's sign-off closes setup and hold at every corner in both
-modes, the electrical limits, DRC, LVS, antennas, IR drop and the tree's clock
-pin slew at tt, and the SRAM address and mask pins meet 0.08 ns at every corner
-and mode. The repair stage repairs the routed database in three incremental
+(runs r20, r30, r31 and r33, with the flow of those runs). On runs r30 and r31
+(and in sign-off on run r33's base, with the same figures) the base's sign-off
+closes setup and hold at every corner in both modes, the electrical limits,
+DRC, LVS, sign-off's antenna check, IR drop and the tree's clock pin slew at tt,
+and the SRAM address and mask pins meet 0.08 ns at every corner in mode shift,
+whose session read the extracted wires. The repair stage repairs the routed database in three incremental
 rounds and routes again only the touched nets, checked in the database after
 each route; its last round sizes the SRAM pin drivers to `buf_8` before it
 splits the long nets, repairs setup without cloning gates, and clears the tie
@@ -197,7 +260,7 @@ are wanted, in columns by their order in x and each by its order in y. The
 changed nets are sized, not buffered, at placement, routed again among the
 base's wires, and the base's last repair round finishes the database. In run
 r33 its sign-off meets the ECO budget (249 added, 118 moved), the frozen
-items, hold, the electrical limits, DRC, LVS and antennas, and its pin order
+items, hold, the electrical limits, DRC, LVS and sign-off's antenna check, and its pin order
 equals the base's.
 
 Open, with figures in `signoff/pending` and the run records:
@@ -241,14 +304,16 @@ Open, with figures in `signoff/pending` and the run records:
 - Area recovery has not been worked on. Run r23 splits release 1.0's area by
   class and stage; upsizing with 2 ns or more of slack and the global-route
   stage's diodes look unneeded by estimates in scratch sessions.
-- The clock path limit of 150 ps (`set_max_transition -clock_path`) is missed:
-  `make clock-slew` fails on the tree at every corner, worst in shift mode
-  (listed as `clock_slew` in `signoff/pending`). OpenSTA accepts the command
-  but applies it to no pin, so the tree must meet it by construction, and the
-  tree stage does not. A tree built to the limit (run r26) met it at the tree
-  stage but for the two clock ports, at a cost of 2.9 ns of skew and -0.920 ns
-  of setup; its scripts are kept as `runs/r26-clock-slew.patch`, outside the
-  flow.
+- The clock path limit of 150 ps (`set_max_transition -clock_path`) is missed
+  at every corner in both modes (the six `dbf:electrical:slew` items under
+  Known issues). OpenSTA here accepts the command but applies it to no pin,
+  so the tree must meet it by construction, and the tree stage does not.
+- The kit's antenna rule is not met in a finished layout: r33's GDS breaks it,
+  and run r34, the first layout with the mend, did not reach its final
+  database (Known issues; runs/r34).
+- Run r34 did not finish, so the base with the present flow has no sign-off,
+  hand-off views, scan shift simulation, SRAM pin figures or layout picture of
+  a final database, and the live-view revision has no layout on it.
 - The `clk` and `cfg_clk` trees are not balanced to each other at the
   registers (`cfg_clk`'s arrive 0.14 to 0.22 ns later on release 1.0's global
   routes, run r25); a fix has been described in the integration notes and not
