@@ -11,7 +11,7 @@ start of the same build, on ten threads from ``ea527b4``, was stopped in its
 detailed route; up to global routing it gave the figures below.
 
 The run did not reach its final database. It stopped in the repair stage
-(REPAIRSTOP), so there is no final GDS, sign-off or hand-off of it, and the
+(in the antenna rounds of its third round), so there is no final GDS, sign-off or hand-off of it, and the
 live-view revision was not laid out on it. The readings below are of its
 routed database (``routed.odb``, the detailed route with its antenna rounds,
 before the repair stage), in scratch folders outside the build.
@@ -38,7 +38,7 @@ Stages
      - 2,860 violations at the first check; five rounds of jumpers and diodes
        put in 2,366 jumpers and 12,433 diodes, and left 29
    * - detailed route
-     - 65,986 violations after the first pass, 0 after the eighth; the check
+     - 103,559 violations after the first pass, 0 after the tenth; the check
        then found 735 antenna violations. Round 1 put in 2,441 diodes and
        routed again (58,152 violations after its first pass, 0 at its end);
        round 2 put in 799 diodes for 193 (0 at its end). ``check_antennas``
@@ -51,14 +51,23 @@ Stages
        50.3 minutes; its two antenna rounds put in 447 and 215 diodes, and
        ``check_antennas`` went from 36 nets to 15 and then 8
    * - repair round 2
-     - ROUND2
+     - on round 1's extraction -0.053 ns at ss, hold +0.030 ns (ff); 93 new,
+       11 resized, 216 nets routed again, 0 violations in the database, 40.4
+       minutes; its antenna rounds put in 126 and 102 diodes, and
+       ``check_antennas`` went from 8 nets to 6 and then 7
+   * - repair round 3
+     - on round 2's extraction +0.089 ns at ss, hold +0.030 ns (ff); 92 SRAM
+       pin drivers sized (worst SRAM pin 59.9 ps at ss on the round's own
+       estimate), 2 nets split, 199 hold buffers; its route ended with
+       ``check_antennas`` at 11 nets, and the run stopped in the antenna rounds
+       that follow, before fill and the final database
 
 With the diode's gate area gone from the LEF, the router's check no longer
 counts a diode as gate area, and the global route's repair put in 12,433
-diodes and 2,366 jumpers, where the check of runs r30 to r33 passed with far
-fewer. The rounds do not converge to zero: a net that already has diodes gets
-no more from ``repair_antennas`` (GRT-0243, "Unable to repair antennas on net
-with diodes", in every round), and the ratio limit grows slowly with the
+diodes and 2,366 jumpers. The rounds do not converge to zero: a net that
+already has diodes gets no more from ``repair_antennas`` (GRT-0243, "Unable
+to repair antennas on net with diodes", in the global route's, the detailed
+route's and the first repair round's logs), and the ratio limit grows slowly with the
 diffusion joined, so diodes cannot meet it on a long wire.
 
 GDS antenna check on the routed database
@@ -99,8 +108,8 @@ check's failure on a layout of the block, besides its self-test. The bank
 buffers' nets come from a ``buf_12`` (``place20693`` and the like) over long
 met3 and met5 wires, and carry 1 to 33 diodes (27 on ``net20693``), which the
 limit's growth with diffusion cannot follow. ``bank_buffer_18128841/A``,
-``bank_buffer_16928829/A`` and ``bank_buffer_18028840/A`` lead the
-measurement of r33's base as well.
+``bank_buffer_16928829/A`` and ``bank_buffer_18028840/A``, the three worst of
+the measurement of r33's base, are among the 37 here too.
 
 A trial in a scratch session on ``routed.odb``: ``repair_antennas -iterations 1
 -ratio_margin 10 -jumper_only`` reported 44 violations on the global routes
@@ -131,7 +140,14 @@ The worst pins all hang on ``clknet_1_1_0_clk``, driven by
 and antenna diodes among them, over 866 by 645 um. The tree stage builds to
 its builder's own slew target and was not changed.
 
-SRAMSLEW
+SRAM address and mask pins on the routed database
+-------------------------------------------------
+
+``make sram-slew ODB=build/dbf/routed.odb``, the same way: 196 pins, worst
+253.5 ps at ss in both modes (``luma_bank[1]``'s ``addr0[0]``), mean 104.7 ps,
+FAIL against 80 ps. This is before the repair stage's last round, which sizes
+the SRAM pins' drivers to 75% of the limit on its own extraction; the final
+database's figure, which the README's 0.08 ns row asks for, was not reached.
 
 RTL checks of this commit
 -------------------------
@@ -150,8 +166,8 @@ What follows
 ------------
 
 - The base needs its repair stage run to the end, then its GDS, sign-off and
-  ``make gds-antenna`` on that GDS. The repair stage's first round left 8 nets
-  over by the router's check.
+  ``make gds-antenna`` on that GDS. The repair rounds left 8, 7 and, after the
+  third round's route, 11 nets over by the router's check.
 - Nets that keep failing after their diodes need another mend: a jumper near
   the gate on their global route before detailed routing, or a buffer that
   splits the wire. Neither was tried beyond the jumper trial above.

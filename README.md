@@ -38,8 +38,8 @@ THREADS=14` from a clean clone of `b4831a8`): the run-time copy of the cell
 LEF without the antenna diode's gate area, read from the floorplan on, SRAM
 LEF copies with a gate area of 0.06 on each input, and slew checks that read
 the extracted parasitics back. It did not reach its final database: it stopped
-in the repair stage's second round, so it has no GDS or sign-off, and the
-revision was not laid out on it. Its routed database, before the repair stage,
+in the antenna rounds of the repair stage's third round, so it has no GDS or
+sign-off, and the revision was not laid out on it. Its routed database, before the repair stage,
 still breaks the antenna rule: `make gds-antenna` fails on its GDS with 37
 pieces over their limits, and the router's own check finds 34 nets (runs/r34).
 
@@ -59,7 +59,7 @@ the revision's from run r33, except where a row names run r34.
 | ECO: frozen items | the base's clock tree, pins, pin order and outline | | met: sign-off's `frozen` passes; the hand-off pin order equals the base's | sign-off, runs/r33 |
 | outline | 48% utilization at 1.6:1 | missed: die sized for 30% at 1.59:1 (5.83 mm2 in sign-off); 26.34% placed (`make check-floorplan`) | the base's outline, a frozen item (5.83 mm2 in sign-off) | runs/r30, runs/r31 |
 | routing | met1 to met5, clean | global routing 0 overflows; detailed route clean in 13 passes, and every incremental route of the repair rounds clean in the database; sign-off's routing, DRC (0) and LVS pass | 526 changed nets routed again, clean in the database; sign-off's routing, DRC (0) and LVS pass | runs/r30, runs/r33 |
-| antennas | none | missed: sign-off's `antenna` check passes (runs r30, r31 and r33), but r33's GDS breaks the kit's rule on at least 181 nets, measured with the macros' metal and gates; run r34's routed database, built with the mend, fails `make gds-antenna` with 37 pieces over and `check_antennas` with 34 nets, 8 left after the first repair round (see Known issues) | run r33: sign-off's `antenna` check passes (48 diodes in the ECO's antenna rounds); its base's GDS breaks the kit's rule (see above), and `make gds-antenna` was not run on the revision's GDS | sign-off, runs/r33, runs/r34 |
+| antennas | none | missed: sign-off's `antenna` check passes (runs r30, r31 and r33), but r33's GDS breaks the kit's rule on at least 181 nets, measured with the macros' metal and gates; run r34's routed database, built with the mend, fails `make gds-antenna` with 37 pieces over and `check_antennas` with 34 nets; the repair rounds left 8, 7 and 11 (see Known issues) | run r33: sign-off's `antenna` check passes (48 diodes in the ECO's antenna rounds); its base's GDS breaks the kit's rule (see above), and `make gds-antenna` was not run on the revision's GDS | sign-off, runs/r33, runs/r34 |
 | electrical | the Liberty limits at every corner | met: no slew, capacitance or fanout miss at ss, tt or ff in either mode | met, as the base | sign-off, runs/r30, runs/r33 |
 | SRAM address and mask pins | 0.08 ns, in the flow's copies of the SRAM views | met on the final database of runs r30 and r33 in mode shift, whose session read the extracted SPEF: 196 pins, worst 74.2 ps at ss (`make sram-slew`); an estimate, on the typical-only views. Mode func has the same wires; its figure of 59.9 ps was timed without them and is not a measurement | run r33: 74.2 ps at ss in mode shift, an estimate; its figure for mode func (59.9 ps) was timed without the extracted wires and is not a measurement, and the check with the parasitics read back was not run on r33's databases | `make sram-slew`, runs/r33, runs/r34 |
 | clocks | trees from clk and cfg_clk, SRAMs balanced to the registers, clock pin slew 150 ps at tt | met in sign-off: clock pin slew 104.96 ps at tt; port register skew 0.264 ns at ss against 0.5 ns | met in sign-off: clock pin slew 116.7 ps at tt; port register skew 0.263 ns | sign-off, runs/r30, runs/r33 |
@@ -127,8 +127,9 @@ outside the flow, and apply to the flow of `e106d8a`.
   data's bank buffers, whose nets come from a `buf_12` over long met3 and met5
   wires and already carry up to 33 diodes (`bank_buffer_18128841/A`:
   13,198 against 7,295 with 27 diodes joined). The router's `check_antennas`
-  finds 34 nets on the same database. The repair stage's rounds took that to
-  8 nets by the end of its first round; the final database was not reached.
+  finds 34 nets on the same database. The repair stage's rounds left 8, 7
+  and (after the third round's route, before its antenna rounds) 11 nets;
+  the final database was not reached.
 
 ## Release 1.0
 
